@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 # DIE_WIDTH is in um, a whole number of M7 track triples, or "auto" to size the die for 52% utilization.
 # The utilization bound of the floorplan check binds from RTL freeze on.
 NUM_THREADS ?= 8
-DIE_WIDTH ?= 249.6
+DIE_WIDTH ?= 277.056
 IR_ESTIMATE ?= 1
 GPL_TIMING_DRIVEN ?= 1
 UTILIZATION_BINDS ?= 0
@@ -141,7 +141,7 @@ check:
 test:
 	@passed=0; failed=0; \
 	step() { echo "== test: $$1"; shift; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== test: FAILED"; fi; }; \
-	step "signoff lock, design, bench, mutants" $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants; \
+	step "signoff lock, design, bench, coverage, mutants" $(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants; \
 	step "flow through global placement" $(MAKE) ci-flow; \
 	step "signoff early" $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb; \
 	step "floorplan and scan checks" $(MAKE) check CHECK_DB=$(BUILD_DIR)/global_place.odb; \

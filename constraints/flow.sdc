@@ -21,9 +21,3 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 # With test_mode free the reset also reaches the core through the test bypass, which only works at the
 # shift rate, so the flow bounds the reset to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-
-# The chain that holds the ring flops starts with them, so its scan_in pin, timed against the core
-# clock here, meets ring_clk flops. In shift both clocks run at 10 ns from one tester clock and the
-# shift SDC times that path; in function SI is dead. The flow leaves it out so that repair does not
-# chase a phase relation the two clocks do not have.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]

@@ -1,5 +1,4 @@
 # Nantong-ACQ back end
-# Included by the Makefile, which defines BUILD_DIR, SDC, NUM_THREADS, RUN and the stamp and stage macros.
 
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -11,7 +10,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach flavour,L SL SRAM,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_IMAGE ?= runs/nantong_acq_layout.png
 
-.PHONY: cts route eco finish views signoff clock-report
+.PHONY: cts route eco finish views signoff own-checks final-clock-report clock-report
 
 # Clock tree and its report
 cts: $(BUILD_DIR)/cts.odb
@@ -74,6 +73,40 @@ $(BUILD_DIR)/views/$(DESIGN)_ff.lib: $(BUILD_DIR)/views.hash
 	$(call stage,views_ff,VIEW=ff $(RUN) flow/views.tcl)
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
 
-# Every stage, then sign-off
+# Sign-off
+# Every check of the signoff command, the three power workloads each in a folder of its own, and the
+# project's own scripts. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff
+POWER_WORKLOADS = idle capture workload
+
 signoff: $(BUILD_DIR)/final.gds views
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	@failed=0; \
+	step() { echo "== signoff: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== signoff: FAILED"; }; }; \
+	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN); \
+	for workload in $(POWER_WORKLOADS); do \
+	    step "power, $$workload" $(SIGNOFF) run signoff/$(DESIGN).toml --only power -D workload=$$workload \
+	        --out $(SIGNOFF_OUT)/power_$$workload; \
+	done; \
+	step "own checks" $(MAKE) own-checks; \
+	[ $$failed -eq 0 ]
+
+# The project's own checks on the final database
+own-checks:
+	@failed=0; \
+	step() { echo "== own: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== own: FAILED"; }; }; \
+	step "floorplan and scan checks" $(MAKE) check CHECK_DB=$(BUILD_DIR)/final.odb UTILIZATION_BINDS=1; \
+	step "clock report" $(MAKE) final-clock-report; \
+	step "block figures" $(MAKE) block-report; \
+	step "M7 reservation" $(MAKE) m7-check; \
+	step "power ratios" $(MAKE) power-ratios; \
+	step "scan shift simulation" $(MAKE) shift-sim; \
+	step "four-state simulation" $(MAKE) four-state; \
+	step "own checks on bad inputs" $(MAKE) own-sim-bad own-reports-bad; \
+	[ $$failed -eq 0 ]
+
+# Skew and insertion delay on the final database, with extracted parasitics
+final-clock-report: $(BUILD_DIR)/final.gds
+	$(call stage,final_clock_report,CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_EXTRACT=1 \
+	    CLOCK_REPORT=$(BUILD_DIR)/final_clock_report.txt $(RUN) flow/clock_report.tcl)
+
+-include tests/own_sim.mk tests/own_reports.mk

@@ -24,7 +24,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
 
-# Cell kinds by master
+# Tell cell kinds by master
 proc is_repeater {inst} {
     return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -120,9 +120,17 @@ foreach unit $units {
 # Time the propagated clocks
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Extract the routed wires, or estimate them before routing
+if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted parasitics"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement parasitics and clock wires estimated on M5"
+}
 sta::worst_slack_cmd max
 
 # Arrival of the clock's rising edge at a pin: late at ss and early at ff, in ps
@@ -205,8 +213,7 @@ proc spread {times scene} {
 # Write the report
 set report [open $output w]
 puts $report "# Clock report, written by flow/clock_report.tcl from $database"
-puts $report "# Arrival of the clock's rising edge in ps, late at ss and early at ff, with placement parasitics"
-puts $report "# and clock wires estimated on M5."
+puts $report "# Arrival of the clock's rising edge in ps, late at ss and early at ff, with $parasitics."
 puts $report ""
 puts $report "Clocks"
 puts $report [format "%-10s %6s   %-31s   %-31s" clock sinks "ss min / max / mean / skew" "ff min / max / mean / skew"]
@@ -247,7 +254,7 @@ foreach branch [lsort [dict keys $branch_pins]] {
         [llength $entries] $gate_time $ss_low $ss_high $ss_mean $ss_skew $ff_low $ff_high $ff_mean $ff_skew]
 }
 
-# Macro clock pins against their port registers
+# Compare the macro clock pins with their wrappers' registers
 puts $report ""
 puts $report "Macro clock pins against the mean of their wrapper's registers"
 puts $report [format "%-26s %-34s %8s %8s %8s %8s" pin net ss "ss diff" ff "ff diff"]

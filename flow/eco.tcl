@@ -28,24 +28,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
 
-# Read the parasitics
-# Sign-off's own extraction is used when it was made from this routed database or a later one. Its
-# names may use | as the divider, since the layout is flat.
-set spef_dir build/signoff/nantong_acq/parasitics
-set signoff_spef [expr {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]
-    && [file mtime $spef_dir/SS.spef] >= [file mtime $build/route.odb]}]
-if {$signoff_spef} {
-    foreach corner {ss ff} {
-        set spef $spef_dir/[string toupper $corner].spef
-        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-        read_spef -corner $corner $spef
-    }
-    puts "eco: parasitics from $spef_dir"
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    puts "eco: parasitics extracted here, as sign-off has none for this database"
-}
+# Extract the parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Measure the timing
 proc slack_ps {scene min_max} {
@@ -184,7 +169,6 @@ set violations [drt::detailed_route_num_drvs]
 write_db $build/eco.odb
 
 # Report the timing after the ECO
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set report [open $build/eco_report.txt w]
 puts $report "# ECO report, written by flow/eco.tcl"

@@ -110,6 +110,41 @@ proc scan_first_stage {inst clock_of} {
     return 0
 }
 
+# Synchronizer stages: a first stage, or a flop whose D comes from one through at most two gates
+proc scan_sync_stage {inst clock_of} {
+    if {[scan_first_stage $inst $clock_of]} {
+        return 1
+    }
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                if {[dict exists $clock_of $driver]} {
+                    if {[scan_first_stage $driver $clock_of]} {
+                        return 1
+                    }
+                } elseif {![regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$driver getMaster] getName]]} {
+                    foreach input [$driver getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
 # Flops sorted from west to east
 proc scan_by_x {members place_of} {
     set keyed [lmap inst $members {list [lindex [dict get $place_of $inst] 0] $inst}]
@@ -134,8 +169,9 @@ proc scan_snake {members place_of columns start_down} {
 }
 
 # Cut the flops into chains by x, each four columns wide, so that a chain starts and ends at the
-# north edge where the scan pins are. Flops of other clocks go as one segment at the chain head, so
-# that every chain ends on a core-clock flop and scan_out keeps the core clock's port budget.
+# north edge where the scan pins are. Flops of other clocks go as one segment in the middle of the
+# chain, where the snake turns at the north edge again, so that both scan pins meet core-clock flops
+# and keep the core clock's port budgets. A lockup latch sits at either end of that segment.
 set by_x [scan_by_x $flops $place_of]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -157,22 +193,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 lappend segment $inst
             }
         }
-        set order [concat [scan_snake $segment $place_of [expr {max(1, int(sqrt([llength $segment] / 8)))}] 1] $order]
+        set middle [expr {2 * [llength $order] / 4}]
+        set segment [scan_snake $segment $place_of [expr {max(1, int(sqrt([llength $segment] / 8)))}] 1]
+        set order [concat [lrange $order 0 [expr {$middle - 1}]] $segment [lrange $order $middle end]]
     }
 
-    # A chain must not end on a synchronizer first stage, whose output would then reach a port
-    set last [expr {[llength $order] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        set candidate [lindex $order $index]
-        if {[dict get $clock_of $candidate] eq [dict get $clock_of [lindex $order $last]] && ![scan_first_stage $candidate $clock_of]} {
-            break
+    # Keep synchronizer stages off the chain's exits
+    # A flop that hands over to a lockup latch or to scan_out would give the synchronizer a second load,
+    # so the nearest flop of the same clock that is no synchronizer stage takes its place.
+    set exits {}
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        if {[dict get $clock_of [lindex $order $index]] ne [dict get $clock_of [lindex $order [expr {$index + 1}]]]} {
+            lappend exits $index
         }
     }
-    if {$index < 0} {
-        error "scan_stitch: chain $chain has no flop that can end it"
-    }
-    if {$index != $last} {
-        set order [linsert [lreplace $order $index $index] end $candidate]
+    lappend exits [expr {[llength $order] - 1}]
+    foreach exit $exits {
+        set clock [dict get $clock_of [lindex $order $exit]]
+        for {set index $exit} {$index >= 0} {incr index -1} {
+            set candidate [lindex $order $index]
+            if {[dict get $clock_of $candidate] ne $clock} {
+                set index -1
+                break
+            }
+            if {![scan_sync_stage $candidate $clock_of]} {
+                break
+            }
+        }
+        if {$index < 0} {
+            error "scan_stitch: chain $chain has no flop of $clock that can leave it at stage $exit"
+        }
+        if {$index != $exit} {
+            set order [linsert [lreplace $order $index $index] $exit $candidate]
+        }
     }
     lappend chains $order
 }

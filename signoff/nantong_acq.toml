@@ -3,6 +3,10 @@
 include = ["signoff/nantong_acq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Power workload, one of workload, idle and capture (signoff run ... -D workload=idle)
+[vars]
+workload = "workload"
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -20,7 +24,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Sustained search of the workload run, from the last code beat to the first report beat
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
@@ -28,3 +32,45 @@ to_ns = "window_end_ns"
 synth = "build/nantong_acq/synth.v"
 odb = "build/nantong_acq/final.odb"
 gds = "build/nantong_acq/final.gds"
+
+# Scan, inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "The scan flops are swapped in after floorplan and stitched into 16 chains after global placement, so scan_out is rewired from its tie to the chain tails."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between clk and ring_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[23]", "res_data[24]", "res_data[25]", "res_data[26]", "res_data[27]", "res_data[28]"]
+reason = "Bits 28 to 23 of the report word are defined as zero."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request_reg", "u_ring.config_want_reg", "u_ring.status_request_reg", "u_ring.status_want_reg", "u_ring.u_config_request_sync.q_reg", "u_ring.u_status_request_sync.q_reg"]
+reason = "Configuration and status requests, their acknowledges and the want flags cross between clk and ring_clk through two-stage synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage_1_reg", "u_reset_sync.stage_2_reg", "u_reset_sync_ports.stage_1_reg", "u_reset_sync_ports.stage_2_reg"]
+modes = ["func"]
+reason = "The chip reset is asserted asynchronously and released through two reset synchronizers, one for the core and one for the handshake outputs."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold[*]_reg"]
+to = ["u_ring.status_shadow[*]_reg"]
+reason = "The status word is held from request to acknowledge and taken on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold[*]_reg"]
+to = ["u_ring.cfg_enable_reg", "u_ring.cfg_hypotheses[*]_reg", "u_ring.cfg_satellites[*]_reg"]
+reason = "The configuration is held from request to acknowledge and taken on the synchronized request."

@@ -1,0 +1,38 @@
+# Nantong-ACQ block reports and checks
+
+REPORT_DB ?= $(BUILD_DIR)/final.odb
+BLOCK_REPORT ?= $(basename $(REPORT_DB))_block_report.txt
+POWER_IDLE ?= build/signoff/power_idle/report.json
+POWER_CAPTURE ?= build/signoff/power_capture/report.json
+POWER_WORKLOAD ?= build/signoff/power_workload/report.json
+OWN_REPORTS_DIR ?= build/own_reports
+
+# The bad-input tests change a copy of the database. Before routing they use the placed one.
+BAD_INPUT_DB ?= $(firstword $(wildcard $(REPORT_DB) $(BUILD_DIR)/place.odb) $(REPORT_DB))
+
+export OWN_REPORTS_DIR
+
+.PHONY: block-report m7-check power-ratios own-reports-bad
+
+# Report instances, area, outline, Vt mix and clock gating
+block-report:
+	$(OPENROAD) -python -exit flow/report_block.py $(REPORT_DB) $(BLOCK_REPORT)
+
+# Check the reserved M7 tracks and the power-only M8 and M9
+m7-check:
+	$(OPENROAD) -python -exit flow/check_m7.py $(REPORT_DB)
+
+# Compare idle and capture power with the sustained search
+power-ratios:
+	python3 flow/power_ratios.py --idle $(POWER_IDLE) --capture $(POWER_CAPTURE) --workload $(POWER_WORKLOAD)
+
+# Run each script on bad inputs
+# Every test runs, and the target fails if any of them failed.
+own-reports-bad:
+	@mkdir -p $(OWN_REPORTS_DIR)
+	@failed=0; \
+	step() { echo "== own-reports-bad: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== own-reports-bad: FAILED"; }; }; \
+	step "block report on $(BAD_INPUT_DB)" bash tests/test_report_block.sh $(BAD_INPUT_DB); \
+	step "M7 check on $(BAD_INPUT_DB)" bash tests/test_check_m7.sh $(BAD_INPUT_DB); \
+	step "power ratios" bash tests/test_power_ratios.sh; \
+	[ $$failed -eq 0 ]
