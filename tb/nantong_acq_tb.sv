@@ -10,6 +10,7 @@ module nantong_acq_tb;
   localparam int SLOTS = 2;
   localparam int SATELLITES_MAX = 4;
   localparam longint FORWARD_CYCLES_MIN = 6 * 1024;
+  localparam longint FORWARD_PASS_MIDDLE = 1600;
 
   // Status state codes
   localparam logic [3:0] STATE_IDLE = 4'd0;
@@ -1104,7 +1105,7 @@ module nantong_acq_tb;
   endtask
 
   // rst_n alone in mid-burst on each port, in mid-search after an odd and an even number of ring updates, right
-  // after a status change while the status request is in flight, and last into test mode
+  // after a status change while the status request is in flight, into test mode, and last for one edge in test mode
   task automatic test_reset_core();
     logic [63:0] word;
     real sample_offsets [4] = '{0.05, 0.31, 0.62, 0.93};
@@ -1194,6 +1195,19 @@ module nantong_acq_tb;
     wait_cycles(STATUS_SETTLE + 100);
     ring_read(word);
     expect_status(word, STATE_IDLE, case_hypotheses[0][0], 1, 1, "after a snapshot in test mode,");
+
+    // One-edge reset in forward pass 2, then a whole snapshot
+    // Pass 2 writes the spectrum store, and the engine's clock gate closes two edges after such a reset. A write
+    // request left standing in the engine would then reach the next snapshot's samples when the gate opens again.
+    start_snapshot(0);
+    expect_within(2 * ENABLE_WITHIN + 2 * SAMPLE_BEATS + FORWARD_PASS_MIDDLE, "forward pass 2 in test mode");
+    wait (snap_beats == SAMPLE_BEATS);
+    wait_cycles(FORWARD_PASS_MIDDLE);
+    core_reset(0.3, clk_high_ns + clk_low_ns, 0);
+    wait_snapshots(snapshots_total + 1, snapshot_budget(0), "snapshot after a one-edge reset");
+    wait_cycles(STATUS_SETTLE + 100);
+    ring_read(word);
+    expect_status(word, STATE_IDLE, case_hypotheses[0][0], 1, 1, "after a one-edge reset and a snapshot,");
     note($sformatf("%0d core resets, none completed a transfer on an edge in reset", core_resets));
   endtask
 
