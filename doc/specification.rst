@@ -496,6 +496,14 @@ off the chains. SDFH has only QN, so chains invert. ``scan_in`` and
 ``scan_out`` are ports of the RTL, whose ``scan_out`` is tied low until the
 chains are stitched.
 
+Each chain covers a vertical strip of the die in four columns and starts and
+ends at the north edge. The ``ring_clk`` flip-flops of a strip form one
+segment in the middle of its chain, where the chain passes the north edge
+again, with a lockup latch at either end. Both scan ports therefore meet
+``clk`` flip-flops and keep the core clock's budgets. No synchronizer stage
+hands over to a lockup latch or to ``scan_out``, because that would give the
+synchronizer a second load in function mode.
+
 Floorplan
 ---------
 

@@ -1,0 +1,52 @@
+# Scan shift and four-state simulations
+
+OWN_SIM_DIR := build/own_sim
+SHIFT_DB ?= $(BUILD_DIR)/final.odb
+SHIFT_REPORT ?= $(BUILD_DIR)/scan_chains.txt
+
+.PHONY: shift-sim four-state own-sim-bad
+
+# Flush every chain of the database's netlist
+# The database is not built here, so run the back end first.
+shift-sim:
+	@bash tests/shift_sim/run_shift_sim.sh $(SHIFT_DB) $(OWN_SIM_DIR)/shift $(SHIFT_REPORT)
+
+# Control outputs known after reset, on the synthesized netlist
+four-state: $(BUILD_DIR)/synth.v
+	@bash tests/four_state/run_four_state.sh $(BUILD_DIR)/synth.v $(OWN_SIM_DIR)/four_state
+
+# Bad inputs
+# Every case must fail, with the line that its "# expect:" pattern names.
+own-sim-bad: $(BUILD_DIR)/synth.v
+	@mkdir -p $(OWN_SIM_DIR)/bad; \
+	passed=0; \
+	failed=0; \
+	judge() { \
+	    expect=$$(sed -n 's/^# expect: //p' "$$1"); \
+	    if [ "$$2" -eq 0 ]; then \
+	        echo "own-sim-bad: $$1: FAIL, the check passed a bad input"; \
+	        failed=$$((failed + 1)); \
+	    elif [ -n "$$expect" ] && grep -Eq -- "$$expect" "$$3"; then \
+	        echo "own-sim-bad: $$1: pass, $$(grep -E -m1 -- "$$expect" "$$3" | tr -s ' ')"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "own-sim-bad: $$1: FAIL, no line matches '$$expect' (see $$3)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	}; \
+	for case in tests/cases/shift_bad/*.tcl; do \
+	    name=shift_$$(basename $$case .tcl); \
+	    echo "== own-sim-bad: $$case on $(SHIFT_DB)"; \
+	    bash tests/shift_sim/run_shift_sim.sh $(SHIFT_DB) $(OWN_SIM_DIR)/bad/$$name $(SHIFT_REPORT) $$case \
+	        | tee $(OWN_SIM_DIR)/bad/$$name.log | grep --line-buffered '^shift_sim:'; \
+	    judge $$case $${PIPESTATUS[0]} $(OWN_SIM_DIR)/bad/$$name.log; \
+	done; \
+	for case in tests/cases/four_state_bad/*.txt; do \
+	    name=four_state_$$(basename $$case .txt); \
+	    echo "== own-sim-bad: $$case on $(BUILD_DIR)/synth.v"; \
+	    bash tests/four_state/run_four_state.sh $(BUILD_DIR)/synth.v $(OWN_SIM_DIR)/bad/$$name $$case \
+	        | tee $(OWN_SIM_DIR)/bad/$$name.log | grep --line-buffered '^four_state'; \
+	    judge $$case $${PIPESTATUS[0]} $(OWN_SIM_DIR)/bad/$$name.log; \
+	done; \
+	echo "own-sim-bad: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
