@@ -121,7 +121,7 @@ register next to its pin.
      - out
      - 16
      - north
-     - Scan chain outputs
+     - Scan chain outputs, undefined in function
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -349,7 +349,8 @@ the core then asks the ring for the configuration again, so with the ring
 configured the block is enabled again within about five ring periods of the
 release and takes the next snapshot from its first beat. A beat offered in
 the first cycle after the release waits until then. Status fields that count
-restart at 0.
+restart at 0. With ``test_mode`` high, ``rst_n`` bypasses the synchronizer,
+and a reset that spans a single ``clk`` edge is enough.
 
 ``ring_rst_n`` is sampled on ``ring_clk``. The segment resets on the first
 edge at which it is low, and shifts on the first edge at which it is high

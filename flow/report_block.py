@@ -1,6 +1,7 @@
 """Block figures of a placed or routed database"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -173,6 +174,16 @@ def main():
     latch_count = sum(latches.values())
     gated_share = 100.0 * flops["gate"] / flop_count if flop_count else 0.0
 
+    # Size the outline that the target utilization gives
+    # This is the floorplan's sizing: a 2.16 um margin, 1.6:1, and a width that is a whole number of M7
+    # track triples (0.192 um).
+    margin = 2.16
+    needed = (cell_area + tap_area + macro_area) / (UTILIZATION / 100.0)
+    half_sum = margin * (1 + 1 / ASPECT)
+    sized_width = ASPECT * (half_sum + math.sqrt(half_sum * half_sum - (4 * margin * margin - needed) / ASPECT))
+    sized_width = math.ceil(sized_width / 0.192 - 1e-9) * 0.192
+    sized_height = round(sized_width / ASPECT, 3)
+
     # Judge the figures
     verdicts = []
 
@@ -194,6 +205,8 @@ def main():
         f"clock, {flops['logic']} behind other logic, {flops['none']} unclocked)",
         f"latches                     {latch_count} ({latches['gate']} behind a gate), not in the gated share",
         f"SLVT cells                  {slvt} of {len(logic)} standard cells",
+        f"outline for {UTILIZATION:g}%           {sized_width:.3f} x {sized_height:.3f} um, "
+        f"{sized_width * sized_height:.1f} um2 ({round(sized_width / 0.192)} M7 track triples wide)",
         "",
         judge(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
               f"aspect {aspect:.4f}, target {ASPECT:g}:1 within {100 * ASPECT_TOLERANCE:g}%"),

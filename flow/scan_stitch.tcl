@@ -186,6 +186,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set order [scan_snake $main $place_of [expr {min(4, [llength $main])}] 1]
+
+    # Group the flops of one clock branch
+    # Flops behind the same gate get their clock within a few ps of each other, while branches differ by
+    # up to 100 ps. Each branch is taken whole where the snake first meets it, so that few scan hops
+    # cross branches and need hold buffers.
+    set groups [dict create]
+    foreach inst $order {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set order [concat {*}[dict values $groups]]
     foreach clock [lsort -unique [lmap inst $other {dict get $clock_of $inst}]] {
         set segment {}
         foreach inst $other {

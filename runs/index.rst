@@ -49,3 +49,13 @@ uncertainty), hold at the fast corner; clocks are ideal before the tree.
      - n/a
      - 10,046
      - ``003_placement_two_lanes.rst``
+   * - 004
+     - cde4680
+     - clock tree, chains grouped by clock branch
+     - 0.0
+     - 0
+     - +5.8
+     - n/a
+     - n/a
+     - 10,643
+     - ``004_clock_tree.rst``

@@ -3,6 +3,9 @@
 include = ["signoff/nantong_acq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# About 100,000 cells flat, so every tool gets twice its time-out
+patience = 2
+
 # Power workload, one of workload, idle and capture (signoff run ... -D workload=idle)
 [vars]
 workload = "workload"
@@ -22,7 +25,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Sustained search of the workload run, from the last code beat to the first report beat
+# Power window: each run prints its own, the workload run from its last code beat to its first report beat
 [power]
 workload = "test=$workload"
 from_ns = "window_start_ns"
