@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 # Settings
 # DIE_WIDTH is in um, a whole number of M7 track triples, or "auto" to size the die for 52% utilization.
 # The utilization bound of the floorplan check binds from RTL freeze on.
-NUM_THREADS ?= 8
+NUM_THREADS ?= 12
 DIE_WIDTH ?= 277.056
 IR_ESTIMATE ?= 1
 GPL_TIMING_DRIVEN ?= 1

@@ -77,12 +77,13 @@ $(BUILD_DIR)/views/$(DESIGN)_ff.lib: $(BUILD_DIR)/views.hash
 # Every check of the signoff command, the three power workloads each in a folder of its own, and the
 # project's own scripts. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
 POWER_WORKLOADS = idle capture workload
 
 signoff: $(BUILD_DIR)/final.gds views
 	@failed=0; \
 	step() { echo "== signoff: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== signoff: FAILED"; }; }; \
-	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/$(DESIGN); \
+	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); \
 	for workload in $(POWER_WORKLOADS); do \
 	    step "power, $$workload" $(SIGNOFF) run signoff/$(DESIGN).toml --only power -D workload=$$workload \
 	        --out $(SIGNOFF_OUT)/power_$$workload; \

@@ -74,9 +74,8 @@ foreach net [$block getNets] {
 }
 
 # Repair with the routed cells locked
-# Fill and decap make room for the new cells. Buffers stay, so that no routed cell disappears, and only
-# new and resized cells may move in legalization.
-remove_fillers
+# Buffers stay, so that no routed cell disappears, and only new and resized cells may move in
+# legalization.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -154,13 +153,6 @@ puts "eco: $rerouted nets to route again"
 
 # Route the changes
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-set fill_cells {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -6,8 +6,8 @@ read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows
-# Decap and filler went in before detailed routing. Any gap left is closed with plain filler, which has
-# nothing but the rails, so that every row is continuous and every n-well reaches a tap.
+# Fill goes in after routing, as plain filler with nothing but the rails, so that every row is continuous
+# and every n-well reaches a tap. Decap would put M1 beside routed wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 

@@ -28,9 +28,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Derate the routing capacity
-# The platform's 25% capacity cut leaves a little overflow at the crossbar's end of the spectrum store,
-# where the read buses turn up from the macro row. 15% routes clean there.
-set_global_routing_layer_adjustment M2-M7 0.15
+# M2 carries most pin access, and with a global-route cut of 15% on every layer the detailed router met
+# 22,330 violations after its first pass, 8,937 of them M2 end-of-line keep-outs. The cut is therefore
+# heaviest on M2 and M3, so that global routing moves wires up before the detailed router sees them.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # Keep repair to the cells that placement used
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
@@ -91,19 +94,6 @@ if {$setup_before < 0} {
         [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
         [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
 }
-
-# Fill the rows with decap and filler
-# Both go in before detailed routing, so that the router keeps clear of the decap's M1. Filler closes
-# the gaps that no decap fits exactly. Each Vt has its own, because fill must match its neighbours'
-# implant.
-set fill_cells {}
-foreach flavour {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
 
 # Route in detail
 # The thread count is pinned, so that a rerun gives the same wires.

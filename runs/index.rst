@@ -59,3 +59,13 @@ uncertainty), hold at the fast corner; clocks are ideal before the tree.
      - n/a
      - 10,643
      - ``004_clock_tree.rst``
+   * - 005
+     - da3f4a9
+     - detailed routing, stopped in the second pass
+     - -33.8 (global route)
+     - n/a
+     - -6.1 (global route)
+     - 0
+     - 22,330 (router, first pass)
+     - n/a
+     - ``005_first_routing.rst``
