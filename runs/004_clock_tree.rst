@@ -110,3 +110,7 @@ and tree ran with ``NUM_THREADS=4`` and give run 005 its starting database.
 Not done here: the tree's skew between branches remains. Balancing the
 ungated registers against the gated branches (a delay cell ahead of the early
 gates) has not been tried.
+
+.. image:: images/004_place.png
+
+.. image:: images/004_place_density.png
