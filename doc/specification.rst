@@ -509,8 +509,12 @@ Floorplan
 
 The outline is 1.6:1, landscape. Utilization is placed standard-cell area,
 taps included and fill and decap excluded, plus macro area, over the core
-area, and it is 52%. The first floorplan is 249.6 x 156.0 um; the outline is
-fixed at RTL freeze from the first routed cell area.
+area, and it is 52%. The first floorplan was 249.6 x 156.0 um, which the
+placed cells filled to 61.7%. The outline is now 277.056 x 173.160 um
+(47,975 um2, 1,443 M7 track triples wide), sized for 52% with the cell area
+expected after the clock tree and hold repair. The tree's database fills it to
+51.1% (run 004). The RTL is frozen at the RTL of commit c2c9067, and the
+routed cell area will confirm this outline or give the one that replaces it.
 
 The macros stand in one row along the south edge, flush with the core, west
 to east: S0 S1 S2 S3, crossbar, A0 A1, transform engine, B0 B1. Macro pins are

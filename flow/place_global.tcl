@@ -37,9 +37,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
 remove_buffers
 
 # Place the cells
-# At the platform's density of 0.6, with a site of padding either side for pin access. The timing-driven
-# passes size and buffer virtually only and keep nothing, since repair after placement does that for real.
-set placement_options {-routability_driven -density 0.60 -pad_left 1 -pad_right 1}
+# The standard cells fill about a third of the area that the macros leave, and at the platform's density
+# of 0.6 the placer packed them into the north band and the row slots, where M2 then ran at 80 to 100% of
+# its global-route capacity and the detailed router met over 18,000 violations. A density of 0.45 spreads
+# them further. A site of padding either side helps pin access. The timing-driven passes size and buffer
+# virtually only and keep nothing, since repair after placement does that for real.
+set placement_options {-routability_driven -density 0.45 -pad_left 1 -pad_right 1}
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend placement_options -timing_driven -keep_resize_below_overflow 0
 }

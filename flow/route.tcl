@@ -73,6 +73,8 @@ proc route_globally {args} {
     }
     return $overflow
 }
+# Find the pins' access points first, so that the guides start from them
+pin_access
 set overflow [route_globally]
 
 # Repair setup on the global routes if needed

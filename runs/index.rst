@@ -69,3 +69,13 @@ uncertainty), hold at the fast corner; clocks are ideal before the tree.
      - 22,330 (router, first pass)
      - n/a
      - ``005_first_routing.rst``
+   * - 006
+     - fde1f0f
+     - detailed routing, stopped in the second pass
+     - -61.7 (global route)
+     - n/a
+     - -49.1 (global route)
+     - 0
+     - 18,259 (router, first pass)
+     - n/a
+     - ``006_second_routing.rst``
