@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 pin_access
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 
 # Draw M2 use against its capacity
 # save_image needs an explicit area when the viewer has no window.

@@ -79,3 +79,13 @@ uncertainty), hold at the fast corner; clocks are ideal before the tree.
      - 18,259 (router, first pass)
      - n/a
      - ``006_second_routing.rst``
+   * - 007
+     - 8db27cf
+     - clock tree at placement density 0.45, global-route map
+     - +0.5
+     - 0
+     - +1.1
+     - n/a
+     - n/a
+     - 10,782
+     - ``007_spread_placement.rst``
