@@ -6,6 +6,12 @@ tool's lines, the diagnosis, the fix and the figures before and after. WNS and
 TNS are setup at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps setup
 uncertainty), hold at the fast corner; clocks are ideal before the tree.
 
+The pictures are the stages' own 1,600-pixel images (``place.png`` and
+``place_density.png`` from ``flow/place_images.tcl``, the M2 maps from
+``flow/congestion_image.tcl``), reduced for the repository with ImageMagick
+(``convert IMAGE -resize 640x -colors 16 PNG8:OUT``, 32 colours for the maps).
+The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
+
 .. list-table::
    :header-rows: 1
 

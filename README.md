@@ -107,7 +107,7 @@ Known weaknesses, listed and not yet fixed:
 
 The tools are those installed on the build machine: Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with
-NumPy. The project also needs the machine's `signoff` command, which is the
+NumPy, and ImageMagick to reduce the pictures in `runs/`. The project also needs the machine's `signoff` command, which is the
 project's sign-off: only its `SIGNOFF PASS` is signed off.
 
 | Command | What it does |
