@@ -77,5 +77,47 @@ will finish sooner, since its M2 misses lie where pins and wires meet in the
 densest rows. A density between the two (0.50) is the next candidate if this
 one does not converge.
 
-Not done: detailed routing of this database, and so the check that the spread
-removes the M2 violations of runs 005 and 006.
+Routing
+-------
+
+``make route`` then ran on this tree at commit c01ecc7, with ``pin_access``
+ahead of global routing, and was stopped at 60% of the detailed router's first
+pass, when the session's time ran out.
+
+.. code-block:: text
+
+   route: global route overflow 0
+   route: at global route, setup WNS -177.6 ps at ss, hold WNS -71.5 ps at ff
+   route: after repair, setup WNS -112.8 ps at ss, hold WNS -87.5 ps at ff
+       Completing 30% with 4293 violations.
+       Completing 50% with 4293 violations.
+       Completing 60% with 8201 violations.
+       elapsed time = 00:17:08, memory = 28088.26 (MB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass of the detailed router
+     - Run 006 (density 0.60)
+     - This run (density 0.45, ``pin_access``)
+   * - Violations at 30%
+     - 4,096
+     - 4,293
+   * - Violations at 60%
+     - 8,109
+     - 8,201
+   * - Time to 60%
+     - 17 min 29 s
+     - 17 min 8 s
+   * - Setup WNS at SS after repair on global routes
+     - -61.7 ps
+     - -112.8 ps
+
+The spread changed neither the rate at which the first pass finds
+violations nor its speed, and it cost 51 ps of setup on the global routes.
+The M2 misses therefore do not come from the packed areas alone. What
+remains to be looked at is where they lie, which the router reports only at
+the end of a pass (``-drc_report_iter_step`` would give it after the first),
+and the pin access of the dense cells themselves.
+
+Not done: the rest of the detailed routing.

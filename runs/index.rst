@@ -95,3 +95,13 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - n/a
      - 10,782
      - ``007_spread_placement.rst``
+   * - 007
+     - c01ecc7
+     - detailed routing of run 007's tree, stopped at 60% of the first pass
+     - -112.8 (global route)
+     - n/a
+     - -87.5 (global route)
+     - 0
+     - 8,201 (router, 60% of the first pass)
+     - n/a
+     - ``007_spread_placement.rst``

@@ -66,8 +66,12 @@ signoff` as a whole. Two detailed routings were stopped with 22,330 and
 18,259 violations after their first passes, most of them on M2 (runs 005 and
 006). The M2 map showed the logic packed to the placer's density target
 beside empty parts of the die, so run 007 placed it again at a lower density.
-That removed the packed areas but raised the global-route demand by 19%, and
-its detailed routing has not been run. The block is not signed off, and
+That removed the packed areas but raised the global-route demand by 19% and
+cost 51 ps of setup on the global routes, and the detailed router's first pass
+found violations at the same rate (8,201 at 60% of the pass, against 8,109 in
+run 006), when it was stopped at the session's end. The cause of the M2
+misses is therefore still open, and the placement density of 0.45 in the flow
+is not yet justified by a routed result. The block is not signed off, and
 `signoff/pending` lists no rows because no whole run has been made.
 
 The figures in this file come from commit a597435 for the bench and from run
