@@ -15,12 +15,14 @@ def picture():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
 
-    # Hide M5 and above, where the power straps would cover the rest
-    hidden = {45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95}
+    # Show the routing layers M3 to M7 and the die outline only
+    # The cells' own layers, M1, the M2 rails, the vias and the cell boundaries cover the die at this
+    # size, and the M8 and M9 straps would cover everything below them.
+    shown = {30, 40, 50, 60, 70, 235}
     properties = view.begin_layers()
     while not properties.at_end():
         node = properties.current()
-        if node.source_layer in hidden:
+        if node.source_layer not in shown or node.source_datatype != 0:
             node.visible = False
         properties.next()
 

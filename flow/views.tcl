@@ -45,7 +45,11 @@ read_sdc $build/views_$view.sdc
 # Extract the parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $views/nantong_acq_$view.spef
 write_spef $views/nantong_acq_$view.spef
+if {![file exists $views/nantong_acq_$view.spef]} {
+    utl::error FLW 160 "no parasitics were extracted for the $view view"
+}
 
 # Write the timing model
 # The clock source latency is left out, so that the model holds the block's own insertion delay only.
