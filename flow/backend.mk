@@ -13,13 +13,19 @@ LAYOUT_IMAGE ?= runs/nantong_acq_layout.png
 .PHONY: cts route eco finish views signoff own-checks final-clock-report clock-report
 
 # Clock tree and its report
-cts: $(BUILD_DIR)/cts.odb
+# The report has a stamp of its own, so that a change to the report does not build the tree again.
+cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/clock_report.txt
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$@,flow/cts.tcl flow/clock_report.tcl $(BUILD_DIR)/place.odb $(CONSTRAINTS),SDC=$(SDC))
+	$(call stamp,$@,flow/cts.tcl $(BUILD_DIR)/place.odb $(CONSTRAINTS),SDC=$(SDC))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(call stage,cts,$(RUN) flow/cts.tcl)
+
+$(BUILD_DIR)/clock_report.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$@,flow/clock_report.tcl $(BUILD_DIR)/cts.odb $(CONSTRAINTS),SDC=$(SDC))
+
+$(BUILD_DIR)/clock_report.txt: $(BUILD_DIR)/clock_report.hash
 	$(call stage,clock_report,$(RUN) flow/clock_report.tcl)
 
 clock-report: $(BUILD_DIR)/cts.odb
@@ -75,18 +81,28 @@ $(BUILD_DIR)/views/$(DESIGN)_ff.lib: $(BUILD_DIR)/views.hash
 
 # Sign-off
 # Every check of the signoff command, the three power workloads each in a folder of its own, and the
-# project's own scripts. Every step runs, and the target fails if any of them failed.
+# project's own scripts. The power runs go in the background beside the whole run, each with its log
+# beside its folder, since --out empties the folder. Every step runs, and the target fails if any of
+# them failed.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 POWER_WORKLOADS = idle capture workload
 
 signoff: $(BUILD_DIR)/final.gds views
-	@failed=0; \
+	@mkdir -p $(SIGNOFF_OUT); failed=0; \
 	step() { echo "== signoff: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== signoff: FAILED"; }; }; \
-	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); \
 	for workload in $(POWER_WORKLOADS); do \
-	    step "power, $$workload" $(SIGNOFF) run signoff/$(DESIGN).toml --only power -D workload=$$workload \
-	        --out $(SIGNOFF_OUT)/power_$$workload; \
+	    rm -f $(SIGNOFF_OUT)/power_$$workload.status; \
+	    { $(SIGNOFF) run signoff/$(DESIGN).toml --only power -D workload=$$workload \
+	        --out $(SIGNOFF_OUT)/power_$$workload > $(SIGNOFF_OUT)/power_$$workload.log 2>&1; \
+	      echo $$? > $(SIGNOFF_OUT)/power_$$workload.status; } & \
+	done; \
+	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); \
+	wait; \
+	for workload in $(POWER_WORKLOADS); do \
+	    echo "== signoff: power, $$workload"; cat $(SIGNOFF_OUT)/power_$$workload.log; \
+	    [ "$$(cat $(SIGNOFF_OUT)/power_$$workload.status 2>/dev/null)" = 0 ] || \
+	        { failed=$$((failed + 1)); echo "== signoff: FAILED"; }; \
 	done; \
 	step "own checks" $(MAKE) own-checks; \
 	[ $$failed -eq 0 ]

@@ -124,6 +124,10 @@ read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}
 if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # extract_parasitics does not annotate the timer: the SPEF is written and read back
+    set spef [file rootname $output].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted parasitics"
 } else {
     source $platform/setRC.tcl

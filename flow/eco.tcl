@@ -29,8 +29,15 @@ set_global_routing_layer_adjustment M2-M7 0.15
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
 
 # Extract the parasitics
+# extract_parasitics does not annotate the timer by itself (on run 008's routed database the timer
+# kept the global-route estimate until the SPEF was read back), so each extraction is written and read.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+extract $build/eco_before.spef
 
 # Measure the timing
 proc slack_ps {scene min_max} {
@@ -161,7 +168,7 @@ set violations [drt::detailed_route_num_drvs]
 write_db $build/eco.odb
 
 # Report the timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract $build/eco_after.spef
 set report [open $build/eco_report.txt w]
 puts $report "# ECO report, written by flow/eco.tcl"
 puts $report "before    $before"

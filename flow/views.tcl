@@ -50,6 +50,8 @@ write_spef $views/nantong_acq_$view.spef
 if {![file exists $views/nantong_acq_$view.spef]} {
     utl::error FLW 160 "no parasitics were extracted for the $view view"
 }
+# extract_parasitics does not annotate the timer: the SPEF is read back
+read_spef $views/nantong_acq_$view.spef
 
 # Write the timing model
 # The clock source latency is left out, so that the model holds the block's own insertion delay only.
