@@ -513,8 +513,11 @@ area, and it is 52%. The first floorplan was 249.6 x 156.0 um, which the
 placed cells filled to 61.7%. The outline is now 277.056 x 173.160 um
 (47,975 um2, 1,443 M7 track triples wide), sized for 52% with the cell area
 expected after the clock tree and hold repair. The tree's database fills it to
-51.1% (run 004). The RTL is frozen at the RTL of commit c2c9067, and the
-routed cell area will confirm this outline or give the one that replaces it.
+51.1% (run 004). The RTL is frozen at the RTL of commit c2c9067. The routed
+block of run 008 has 10,845.8 um2 of standard cells and fills this outline to
+51.6%. At 52% and 1.6:1, with the width a whole number of M7 track triples,
+the routed area gives 275.712 x 172.320 um (47,510.7 um2, 1,436 triples):
+that is the outline figure for a goal on the die area.
 
 The macros stand in one row along the south edge, flush with the core, west
 to east: S0 S1 S2 S3, crossbar, A0 A1, transform engine, B0 B1. Macro pins are

@@ -44,8 +44,12 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 # Timing ECO on the routed database
 eco: $(BUILD_DIR)/eco.odb
 
+# ECO=0 measures the routed database and passes it on unchanged.
+ECO ?= 1
+export ECO
+
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$@,flow/eco.tcl $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS))
+	$(call stamp,$@,flow/eco.tcl $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(call stage,eco,$(RUN) flow/eco.tcl)

@@ -84,8 +84,11 @@ def signal_shapes(net):
             box = via.getBBox()
             yield names, last + box.xMin(), last + box.xMax()
         elif opcode == odb.dbWireDecoder.RECT and last is not None:
-            rect = decoder.getRect()
-            yield {layer.getName()}, last + rect[0], last + rect[2]
+            # The Python binding cannot return a patch's offsets (getRect takes them by reference).
+            # The router's patches are small, so the patch is taken to reach two pitches either side
+            # of its point: a bound that can only widen what the checks see.
+            reach = 2 * layer.getPitch()
+            yield {layer.getName()}, last - reach, last + reach
 
 
 def main():

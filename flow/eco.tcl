@@ -55,6 +55,8 @@ puts "eco: before, $before"
 # Keep the routed database when nothing needs fixing
 proc keep_database {reason} {
     file copy -force $::build/route.odb $::build/eco.odb
+    # The copy keeps route.odb's date, and make would then take eco.odb as older than its stamp
+    file mtime $::build/eco.odb [clock seconds]
     set report [open $::build/eco_report.txt w]
     puts $report "# ECO report, written by flow/eco.tcl"
     puts $report "before    $::before"
@@ -65,6 +67,9 @@ proc keep_database {reason} {
 }
 if {$setup_before >= 0 && $hold_before >= 0} {
     keep_database "no violation"
+}
+if {!$::env(ECO)} {
+    keep_database "no repair asked for (ECO=0)"
 }
 
 # Record the cells and nets as routed
@@ -90,9 +95,14 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The global routes are those that the routing stage saved with the database. Making them again here
+# with a full global_route (run 008) gave every net new guides, and the detailed router then started
+# over with 876,366 violations at 30% of its first pass, so it is not done.
 global_route -start_incremental
 if {$setup_before < 0} {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    # Sizing, threshold swaps and pin swaps only: buffering a routed net stopped with RSZ-0074 on run 008
+    # (no tree from the global routes of u_fft/_02447_, with the global routes made again).
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {$hold_before < 0} {
     repair_timing -hold -hold_margin 10

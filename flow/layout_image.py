@@ -18,13 +18,21 @@ def picture():
     # Show the routing layers M3 to M7 and the die outline only
     # The cells' own layers, M1, the M2 rails, the vias and the cell boundaries cover the die at this
     # size, and the M8 and M9 straps would cover everything below them.
-    shown = {30, 40, 50, 60, 70, 235}
+    # Each shown layer is drawn solid in a colour of its own, since the platform's pale hatching fades
+    # at this scale.
+    shown = {30: 0xd62728, 40: 0x1f77b4, 50: 0x2ca02c, 60: 0xff7f0e, 70: 0x9467bd, 235: 0x000000}
     properties = view.begin_layers()
     while not properties.at_end():
         node = properties.current()
         if node.source_layer not in shown or node.source_datatype != 0:
             node.visible = False
+        else:
+            node.fill_color = shown[node.source_layer]
+            node.frame_color = shown[node.source_layer]
+            # Solid fill for the metals, the die outline as a frame only
+            node.dither_pattern = 1 if node.source_layer == 235 else 0
         properties.next()
+    view.set_config("cell-box-visible", "false")
 
     # Show one level of cells under the routing
     view.max_hier_levels = 1

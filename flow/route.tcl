@@ -130,6 +130,10 @@ write_db $build/route.odb
 # Report the extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# extract_parasitics does not annotate the timer: without reading the SPEF back, run 008's report gave
+# the global-route figures (-112.8 / -87.5 ps) for the extracted ones (-63.6 / -87.9 ps).
+write_spef $build/route.spef
+read_spef $build/route.spef
 proc slack_ps {scene min_max} {
     return [expr {[sta::worst_slack_scene [sta::find_scene $scene] $min_max] * 1e12}]
 }

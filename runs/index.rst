@@ -105,3 +105,23 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - 8,201 (router, 60% of the first pass)
      - n/a
      - ``007_spread_placement.rst``
+   * - 008
+     - 25f0964
+     - detailed routing of run 007's tree to zero violations (nine iterations, 1 h 40 min)
+     - -112.8 (global route); -63.6 extracted
+     - -1,408.3 (extracted)
+     - -87.9 (extracted, FF)
+     - 0
+     - 0
+     - 10,846
+     - ``008_first_routed_block.rst``
+   * - 008
+     - (next commit)
+     - ECO attempts; ``make signoff ECO=0``: SIGNOFF FAIL on slack, clocks, electrical, 25 checks pass
+     - -63.6
+     - -1,430 (55 endpoints)
+     - -90.0 (func, FF); -148.7 (shift, SS)
+     - 0
+     - 0 (signoff drc, routing)
+     - 10,846
+     - ``008_first_routed_block.rst``

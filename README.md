@@ -9,73 +9,82 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placed nantong_acq, run 007](doc/layout.png)
+![Routed nantong_acq, run 008](doc/layout.png)
 
-The picture is the placed database of run 007 (277.056 x 173.160 um, ten
-macros, eight along the south edge and the two code stores in the north band,
-logic spread over the north band and the row slots).
+The picture is the GDS of run 008, routed with no violation (277.056 x
+173.160 um; M3 red, M4 blue, M5 green, M6 orange, M7 violet; drawn by
+`flow/layout_image.py` and reduced to 640 pixels): the logic fills the north
+band, and the south half holds the eight macros, crossed by M5 to M7 wires
+and straps. The fakeram macros are empty black boxes in the GDS.
 
 ## Targets and results
 
-The bench figures come from `signoff run signoff/nantong_acq.toml --only
-lock,design,bench,coverage,mutants` on commit a597435, whose RTL is that of
-c2c9067. The layout figures come from run 007 (commit 8db27cf, same RTL)
-unless the table names another run. The block is not routed yet, so no
-layout, timing, power or IR figure below is signed off.
+The figures come from `make signoff ECO=0` on run 008 (flow of commit
+5991a28 with the ECO switch of the commit that records it; RTL of c2c9067):
+`signoff run signoff/nantong_acq.toml` with every check, the three power
+runs and the own checks, on the routed database without the timing ECO.
+The verdict is SIGNOFF FAIL on slack, clocks and electrical; 25 checks pass.
+Every miss is listed in `signoff/pending`.
 
-| Target | Requirement | Measured | Source | State |
+| Target | Requirement | Measured (run 008) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +0.5 ps after the tree, placement parasitics | run 007 | open: not routed |
-| Hold | met at FF with 8 ps uncertainty, fakeram's 50 ps input hold | +1.1 ps after the tree and 4,382 hold buffers | run 007 | open: not routed |
-| Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.2 cycles at 2 lanes, so 3,264.2 | bench `test=workload` | met on RTL |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -63.6 ps, 55 of 19,198 endpoints | `signoff` slack | open (pending) |
+| Hold | met at every corner, fakeram's 50 ps input hold | func: -90.0 ps at FF (501 endpoints); shift: -148.7 ps at SS, -110.3 ps at FF | `signoff` slack | open (pending) |
+| Clock quality | slew at most 60 ps at TT; port registers near the mean arrival | 194.55 ps (220 of 8,927 pins); port skew 77 ps against 48.8 ps | `signoff` clocks | open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 400 pins over 320 ps on one tie net; 11 ports unbuffered | `signoff` electrical | open (pending) |
+| Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.2 cycles at 2 lanes, so 3,264.2 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 80,476 after the tree (no tap, fill or decap) | run 007 | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um at 1.6000:1; 49.9% placed, 51.4% after the tree | run 007 | open: the routed area confirms it |
-| Routing layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | 1,300 of 3,900 M7 tracks reserved; `make m7-check` passes on the tree's database | `flow/check_m7.py` | open: not routed |
-| SLVT share | at most 28% of cells | 18.6% after the tree (14,988 of 80,466) | `flow/report_block.py` | open: not measured on the routed database |
-| Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) after the tree | `flow/report_block.py` | open: not measured on the routed database |
-| Static IR drop | at most 2.4% at full load (3% at 1.25 times) | 1.53% VDD, 1.58% VSS estimated at the floorplan with feeds under a 25 um pad; 3.24% and 2.57% with one point a bump | `ir_floorplan.txt` of this outline | open: `signoff` ir needs the routed database |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | not measured | | open |
-| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed (557 or 558 flops each) | `make shift-sim` on the tree's database of run 007 | open: not run on the routed netlist |
-| Control outputs after reset | never unknown | known from the third core cycle | `make four-state` on the synthesized netlist | met on the synthesized netlist |
-| Bench | reports equal the model | 11 of 11 runs pass | `signoff --only bench` | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` | met |
-| Coverage | 90% of lines and branches | met (3 of 3 items) | `signoff --only coverage` | met |
-| Crossings and structure | every crossing listed, no unlisted latch or constant output | pass (6 of 6 and 7 of 7 items) | `signoff --only crossings,structure` on the tree's database of run 007 | open: final netlist not checked |
+| Placed instances | about 50,000 | 81,007 routed (80,997 cells and 10 macros; taps and fill left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um, 51.6% routed; at 52% the routed area gives 275.712 x 172.320 um | `make block-report`, `check_floorplan.py` | met within 1%; figure for the lock given |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | 0 violations, opens or shorts; 1,443 of 4,329 M7 tracks reserved and empty; M8 and M9 power only | `signoff` routing, `check_floorplan.py`, `make m7-check` | met |
+| DRC, LVS | the kit's deck clean | pass (258 rules on 101 of 504 windows; LVS traced to cell pins, no device deck) | `signoff` drc, lvs | met |
+| SLVT share | at most 28% of cells | 19.0% (15,384 of 80,997) | `make block-report` | met |
+| Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) | `make block-report` | met |
+| Static IR drop | at most 2.4% | 1.52% VDD, 2.00% VSS with feeds over the straps under each pad; one point a bump: 3.24% and 2.57% at the floorplan only | `signoff` ir, `ir_floorplan.txt` | met as fed; one point a bump open (pending) |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 2.60 mW, capture 2.60 mW, workload 28.44 mW (9.1% and 9.1%); macros 65.8 mW in every run | `signoff --only power` per workload, `make power-ratios` | met |
+| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
+| Control outputs after reset | never unknown | known after reset | `make four-state` on the synthesized netlist | met on the synthesized netlist |
+| Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
+| Logic | final netlist equals the synthesized one and the RTL | equiv and rtl pass (rtl: 420 of 29,458 points on random runs); gatesim 22 of 22 | `signoff` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff` mutants | met |
+| Coverage | 90% of lines and branches | met (3 of 3 items) | `signoff` coverage | met |
 
 ## Status
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
 model; mutants and coverage, both in CI; constraints by mode; the flow from
-synthesis through the clock tree, with timing met after the tree; the scan
-chains, grouped by clock branch with the ring segment in the middle of its
-chains; the project's own scripts (block figures, M7 reservation, power
-ratios, clock report, scan shift simulation, four-state run), each seen to
-fail on its bad inputs.
+synthesis to GDS and the views (clock tree, routing to zero violations, fill,
+GDS through KLayout, abstract and one timing view a corner); `make signoff`
+end to end; the project's own scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067, unchanged since: later
 RTL changes need a reason from a report, a review or a failing test. The
-outline in use is 277.056 x 173.160 um (47,975 um2, 1,443 M7 track triples
-wide). The tree's database fills it to 51.4%, and at 52% its cell area would
-give 275.328 x 172.080 um. The routed standard-cell area, which the outline
-figure for the lock needs, is not measured yet.
+routed block of run 008 has 10,845.8 um2 of standard cells (signoff's
+`cell_area_um2` 10,846) and fills the outline in use, 277.056 x 173.160 um
+(47,975 um2, 1,443 M7 track triples wide), to 51.6%. At 52% and 1.6:1 with a
+whole number of M7 track triples, the routed area gives 275.712 x 172.320 um
+(47,510.7 um2, 1,436 triples): that is the outline figure for a goal on
+`die_area_um2`.
 
-Open: detailed routing, the ECO, fill, GDS and the views, and so `make
-signoff` as a whole. Two detailed routings were stopped with 22,330 and
-18,259 violations after their first passes, most of them on M2 (runs 005 and
-006). The M2 map showed the logic packed to the placer's density target
-beside empty parts of the die, so run 007 placed it again at a lower density.
-That removed the packed areas but raised the global-route demand by 19% and
-cost 51 ps of setup on the global routes, and the detailed router's first pass
-found violations at the same rate (8,201 at 60% of the pass, against 8,109 in
-run 006), when it was stopped at the session's end. The cause of the M2
-misses is therefore still open, and the placement density of 0.45 in the flow
-is not yet justified by a routed result. The block is not signed off, and
-`signoff/pending` lists no rows because no whole run has been made.
+Open, each in `signoff/pending` with its figure:
+- Timing: setup -63.6 ps at SS, hold -90.0 ps in mode func and -148.7 ps in
+  mode shift. The timing ECO on the routed database does not work yet: setup
+  repair with buffering stops with RSZ-0074, sizing alone reaches +0.005 ps,
+  and the hold repair's 2,550 new cells were not routed in the session (run
+  008). The sign-off database is therefore the routed one without the ECO
+  (`make signoff ECO=0`).
+- Hold in mode shift: the ring's configuration registers (ring_clk) into the
+  cfg registers' D pins (clk), which the flow SDC never times together.
+- Clock slew at TT (194.55 ps against 60 ps) and port skew (77 ps against
+  48.8 ps), from a tree built and judged on estimated wires: its skew at SS
+  was 160.4 ps after the tree and is 201.6 ps on the extracted routed wires.
+- One tie cell drives 321 loads (slew up to 2.24 ns), and 11 ports meet logic
+  with no buffer: the flow needs tie-fanout repair and port buffers.
+- IR drop with one point a bump is known only from the floorplan estimate
+  (3.24% VDD).
 
-The figures in this file come from commit a597435 for the bench and from run
-007 (commit 8db27cf) for the layout, unless a row names another run.
+The figures in this file come from run 008 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -87,9 +96,9 @@ Known weaknesses, listed and not yet fixed:
   case analysis, and no testbench assertion backs it.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 80,476 instances after the tree against the plan's estimate of
-  about 50,000 (run 001 gives the split by unit).
-- The clock tree has about 160 ps of skew at SS between branches. Grouping the
+- The block is 81,007 instances routed against the plan's estimate of about
+  50,000 (run 001 gives the split by unit).
+- The clock tree has about 200 ps of skew at SS between branches. Grouping the
   chains halved the hold buffers it caused, but the ungated registers and the
   gated branches are not balanced against each other.
 - Four mutants survive, and reasoning and a simulation of the port outputs
@@ -106,6 +115,20 @@ Known weaknesses, listed and not yet fixed:
   which have no reset, and the interface calls it undefined in function.
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
+- In run 008 the routing stage's own timing report (`route_report.txt`) read
+  the global-route estimate, not the extraction, since `extract_parasitics`
+  does not annotate the timer. `route.tcl` now reads the SPEF back, as the
+  ECO, views and clock report do, but no routing has run with it yet.
+- signoff's rtl check rests on a `[[retimed]]` list of the 42 register bits
+  that synthesis removed, written out from the check's own report for this
+  netlist. Why synthesis could remove each was not traced, and a new
+  synthesis needs the list made again.
+- The DRC deck ran on 101 of the die's 504 windows, as signoff draws them.
+- The idle and capture runs read the same standard-cell power (2.60 mW); the
+  capture run's own activity was not looked into. The fakeram models give
+  65.8 mW in every run, which dominates the block's power.
+- The layout picture is drawn from the GDS, where the fakeram macros are
+  empty black boxes, so the macros show only as areas under the straps.
 
 ## Using the repository
 
