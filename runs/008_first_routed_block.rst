@@ -75,9 +75,8 @@ copies it), so that every check has a verdict on a clean routed block.
 Sign-off
 --------
 
-``make signoff ECO=0 NUM_THREADS=12 SIGNOFF_FLAGS=--record`` at commit
-5991a28 with the ``ECO`` switch and its stamp added (landed in the next
-commit), on the routed database above: eco (measure and copy), fill, GDS,
+``make signoff ECO=0 NUM_THREADS=12 SIGNOFF_FLAGS=--record`` with the
+flow of commit 5991a28 plus the ``ECO`` switch, which landed in bb8e20c, on the routed database above: eco (measure and copy), fill, GDS,
 picture, views for the abstract, SS, TT and FF, then ``signoff run`` with
 every check (35 min), the three power runs beside it, and the own checks.
 

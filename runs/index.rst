@@ -116,7 +116,7 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - 10,846
      - ``008_first_routed_block.rst``
    * - 008
-     - (next commit)
+     - bb8e20c
      - ECO attempts; ``make signoff ECO=0``: SIGNOFF FAIL on slack, clocks, electrical, 25 checks pass
      - -63.6
      - -1,430 (55 endpoints)

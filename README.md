@@ -20,7 +20,7 @@ and straps. The fakeram macros are empty black boxes in the GDS.
 ## Targets and results
 
 The figures come from `make signoff ECO=0` on run 008 (flow of commit
-5991a28 with the ECO switch of the commit that records it; RTL of c2c9067):
+5991a28 plus the ECO switch, landed in bb8e20c; RTL of c2c9067):
 `signoff run signoff/nantong_acq.toml` with every check, the three power
 runs and the own checks, on the routed database without the timing ECO.
 The verdict is SIGNOFF FAIL on slack, clocks and electrical; 25 checks pass.
