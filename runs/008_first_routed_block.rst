@@ -76,9 +76,10 @@ Sign-off
 --------
 
 ``make signoff ECO=0 NUM_THREADS=12 SIGNOFF_FLAGS=--record`` with the
-flow of commit 5991a28 plus the ``ECO`` switch, which landed in bb8e20c, on the routed database above: eco (measure and copy), fill, GDS,
-picture, views for the abstract, SS, TT and FF, then ``signoff run`` with
-every check (35 min), the three power runs beside it, and the own checks.
+flow of commit 5991a28 plus the ``ECO`` switch, which landed in bb8e20c, on
+the routed database above: eco (measure and copy), fill, GDS, picture, views
+for the abstract, SS, TT and FF, then ``signoff run`` with every check
+(35 min), the three power runs beside it, and the own checks.
 
 .. code-block:: text
 
@@ -112,11 +113,19 @@ Diagnosis of the misses
 - Hold in mode ``shift`` is worst on the ring's configuration hold registers
   (ring_clk) into the D pins of the cfg registers (clk). The flow SDC keeps
   the two clocks apart, so no repair saw these paths; mode ``shift`` times
-  them as one clock at 10 ns.
+  them as one clock at 10 ns. In shift ``scan_en`` is 1 and every scan
+  flip-flop takes SI, so these D-pin checks guard no captured value; either
+  the flow repairs them, or mode ``shift`` excepts those D pins with that
+  reason. Neither is done yet.
 - Hold in mode ``func`` is the scan-in paths between clock branches, and
   setup is the peak unit's first adder stage; both wait for the ECO.
 - The clock slew misses (194.55 ps at TT against 60 ps) and the port skew
-  come from the tree as built: it was judged on estimated wires.
+  come from the tree as built: it was judged on estimated wires. The worst
+  pin, ``u_spectrum_2/rdata[57]_reg/CLK``, hangs on a leaf net of one
+  BUFx12 at x = 140.9 um whose eight registers lie between x = 67.3 and
+  115.4 um (``route.odb``, read with odb): the read-data registers of S2 are
+  split between two channels, and the tree's clustering put them on one
+  leaf 74 um wide.
 - The idle and capture runs read the same standard-cell power (2.60 mW)
   against 28.44 mW for the workload; the macros' 65.8 mW dominate every
   run.
