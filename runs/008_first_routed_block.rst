@@ -66,7 +66,13 @@ All on ``route.odb`` of this run, with the extracted parasitics read back
    new cells (2,614 new or resized in all) and 5,118 nets to route again. With
    every net's global routes made again in step 2, the detailed router's first
    pass read 876,366 violations at 30% and was stopped.
-4. As 3 without the new global routes, in a scratch folder: see below.
+4. As 3 without the new global routes, in a scratch folder at 8 threads:
+   the same repair (2,584 new or resized cells, hold -12.8 ps, 5,059 nets
+   to route again), and the detailed router's first pass read 952,750
+   violations at 30% (35 GB) and was stopped. So the incremental detailed
+   route on this database fails with or without new global routes; its first
+   markers are on M2 and M3 at the new hold buffers' nets. Routing all wires
+   again from the guides is the next thing to try.
 
 The ECO is therefore not applied in this run's sign-off: ``make signoff
 ECO=0`` passes the routed database on unchanged (``eco.tcl`` measures it and

@@ -71,8 +71,8 @@ Open, each in `signoff/pending` with its figure:
 - Timing: setup -63.6 ps at SS, hold -90.0 ps in mode func and -148.7 ps in
   mode shift. The timing ECO on the routed database does not work yet: setup
   repair with buffering stops with RSZ-0074, sizing alone reaches +0.005 ps,
-  and the hold repair's 2,550 new cells were not routed in the session (run
-  008). The sign-off database is therefore the routed one without the ECO
+  and after the hold repair's 2,550 new cells the incremental detailed route
+  reads about 950,000 violations at 30% of its first pass (run 008). The sign-off database is therefore the routed one without the ECO
   (`make signoff ECO=0`).
 - Hold in mode shift: the ring's configuration registers (ring_clk) into the
   cfg registers' D pins (clk), which the flow SDC never times together.
