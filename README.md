@@ -141,9 +141,9 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 |---|---|
 | `make test` | The test command that CI runs: sign-off lock, design, bench, coverage and mutants on the RTL, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitching, repair and detailed placement |
-| `make cts`, `make route` | The clock tree with its clock report, and routing |
+| `make cts`, `make route`, `make eco` | The clock tree with its clock report, routing, and the timing ECO on the routed database |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and the project's own checks (`make own-checks`) |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database to the finish unchanged, as run 008 did |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
