@@ -71,8 +71,16 @@ All on ``route.odb`` of this run, with the extracted parasitics read back
    to route again), and the detailed router's first pass read 952,750
    violations at 30% (35 GB) and was stopped. So the incremental detailed
    route on this database fails with or without new global routes; its first
-   markers are on M2 and M3 at the new hold buffers' nets. Routing all wires
-   again from the guides is the next thing to try.
+   markers are on M2 and M3 at the new hold buffers' nets.
+5. As 4, but with every signal wire destroyed after the repair, so that the
+   detailed router routes all nets again from the guides (a scratch copy of
+   ``eco.tcl``, not in the flow; 12 threads). The router converged as in the
+   routing stage (14,414, 2,025, ..., 26, 2, 2, 0 violations) in about
+   1 h 55 min at up to 36.5 GB, and the flow's own extraction then read setup
+   -33.7 ps at SS (TNS -302.6 ps) and hold -17.1 ps at FF (TNS -55.7 ps),
+   against -63.6 and -87.9 ps before. The new wires took back part of the
+   sizing's gain. This is the ECO to put in the flow next, with a second
+   repair round on its result; signoff has not judged it.
 
 The ECO is therefore not applied in this run's sign-off: ``make signoff
 ECO=0`` passes the routed database on unchanged (``eco.tcl`` measures it and

@@ -72,7 +72,10 @@ Open, each in `signoff/pending` with its figure:
   mode shift. The timing ECO on the routed database does not work yet: setup
   repair with buffering stops with RSZ-0074, sizing alone reaches +0.005 ps,
   and after the hold repair's 2,550 new cells the incremental detailed route
-  reads about 950,000 violations at 30% of its first pass (run 008). The sign-off database is therefore the routed one without the ECO
+  reads about 950,000 violations at 30% of its first pass (run 008). Routing
+  every wire again after the repair gave 0 violations and, on the flow's own
+  extraction, setup -33.7 ps and hold -17.1 ps; that variant is not in the
+  flow yet and signoff has not judged it. The sign-off database is therefore the routed one without the ECO
   (`make signoff ECO=0`).
 - Hold in mode shift: the ring's configuration registers (ring_clk) into the
   cfg registers' D pins (clk), which the flow SDC never times together.
