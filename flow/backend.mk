@@ -91,7 +91,11 @@ $(BUILD_DIR)/views/$(DESIGN)_ff.lib: $(BUILD_DIR)/views.hash
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 POWER_WORKLOADS = idle capture workload
+ONE_POINT_DIR = build/ir_one_point
 
+# The one-point-a-bump drop: signoff's ir check on a copy of the configuration whose bumps are each fed
+# at one node. It runs beside the others; its own verdict is a figure for the integration notes, so the
+# step fails only when the run gives no drop (see flow/ir_one_point.py).
 signoff: $(BUILD_DIR)/final.gds views
 	@mkdir -p $(SIGNOFF_OUT); failed=0; \
 	step() { echo "== signoff: $$1"; shift; "$$@" || { failed=$$((failed + 1)); echo "== signoff: FAILED"; }; }; \
@@ -101,8 +105,15 @@ signoff: $(BUILD_DIR)/final.gds views
 	        --out $(SIGNOFF_OUT)/power_$$workload > $(SIGNOFF_OUT)/power_$$workload.log 2>&1; \
 	      echo $$? > $(SIGNOFF_OUT)/power_$$workload.status; } & \
 	done; \
+	rm -rf $(ONE_POINT_DIR); \
+	step "one-point-a-bump configuration" python3 flow/one_point_sources.py signoff/$(DESIGN).toml $(BUILD_DIR) $(ONE_POINT_DIR); \
+	{ $(SIGNOFF) run $(ONE_POINT_DIR)/$(DESIGN).toml --only ir --out $(SIGNOFF_OUT)/ir_one_point \
+	    > $(SIGNOFF_OUT)/ir_one_point.log 2>&1; } & \
 	step "every check" $(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN); \
 	wait; \
+	echo "== signoff: ir with one point a bump"; cat $(SIGNOFF_OUT)/ir_one_point.log; \
+	step "one-point-a-bump drop beside the signed-off one" python3 flow/ir_one_point.py \
+	    --signed-off $(SIGNOFF_OUT)/$(DESIGN)/report.json --one-point $(SIGNOFF_OUT)/ir_one_point/report.json; \
 	for workload in $(POWER_WORKLOADS); do \
 	    echo "== signoff: power, $$workload"; cat $(SIGNOFF_OUT)/power_$$workload.log; \
 	    [ "$$(cat $(SIGNOFF_OUT)/power_$$workload.status 2>/dev/null)" = 0 ] || \

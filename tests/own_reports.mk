@@ -35,4 +35,5 @@ own-reports-bad:
 	step "block report on $(BAD_INPUT_DB)" bash tests/test_report_block.sh $(BAD_INPUT_DB); \
 	step "M7 check on $(BAD_INPUT_DB)" bash tests/test_check_m7.sh $(BAD_INPUT_DB); \
 	step "power ratios" bash tests/test_power_ratios.sh; \
+	step "one-point-a-bump report" bash tests/test_ir_one_point.sh; \
 	[ $$failed -eq 0 ]
