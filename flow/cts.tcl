@@ -231,6 +231,12 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes [sta::find_scene ss]
 report_clock_skew -hold -scenes [sta::find_scene ff]
 
+# Split the wide leaf nets and delay the ring clock (see flow/clock_fixes.tcl)
+source flow/clock_fixes.tcl
+clock_fixes::split_wide_clock_nets 45.0 24.0
+estimate_parasitics -placement
+clock_fixes::delay_ring_clock 10.0 24
+
 # Repair setup at the slow corner and hold at both
 # Hold is repaired to 10 ps, a fifth of the fakeram's 50 ps hold. That hold is one typical figure for
 # every corner, and each macro clock comes from a buffer of its own whose routed wire can move it by a

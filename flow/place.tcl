@@ -26,6 +26,15 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
 
+# Give each tie cell a handful of loads, and each port a buffer of its own
+# Synthesis ties all constant inputs of a unit to one tie cell; in u_capture one TIELO drove 321 of them
+# with 2.24 ns of slew in run 008. A port net that reaches logic straight from the pin leaves the port's
+# load or drive to the cells inside (11 ports in run 008); a buffer at the pin gives the integrator one
+# known cell at each port.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,197 @@
+# Nantong-ACQ clock tree fixes, sourced by flow/cts.tcl after the tree is built
+#
+# split_wide_clock_nets: a leaf buffer placed away from its registers drove them over 74 um of wire,
+# with 92 ps of slew on the placement estimate and 195 ps at tt once routed (run 008), against 60 ps.
+# Each clock net whose sinks see more than the given slew is split into clusters of a given half-perimeter,
+# each driven by a copy of its buffer at the cluster's centre and fed from the same net, so that no sink
+# gains a level.
+#
+# delay_ring_clock: mode shift times clk and ring_clk together. The ring's configuration hold registers
+# (ring_clk) feed the cfg registers (clk) in u_ring, and the ring tree reached its registers about 140 ps
+# before the core tree reached those (run 008, ff), so their hold failed by up to 149 ps in shift. Buffers
+# at the ring clock's entry close the gap; in function the ring clock is asynchronous, and its latency
+# costs nothing there.
+#
+# Both need the timer loaded, with the tree's clocks propagated, and leave the new cells for legalization.
+
+namespace eval clock_fixes {}
+
+proc clock_fixes::is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc clock_fixes::sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_fixes::pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# sinks: {iterm x y} lists, halved across their longer side until each fits the span (database units)
+proc clock_fixes::clusters {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 $half-1] $span] [clusters [lrange $sorted $half end] $span]]
+}
+
+# Returns {nets split, buffers added}
+proc clock_fixes::split_wide_clock_nets {slew_limit span_um} {
+    set block [ord::get_db_block]
+    set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength $sinks] < 2} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $sinks {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        if {$worst > $slew_limit} {
+            lappend wide [list $net $driver $sinks]
+        }
+    }
+    set core [$block getCoreArea]
+    set clones 0
+    foreach entry $wide {
+        lassign $entry net driver sinks
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set feed [[$inst findITerm A] getNet]
+        set index 0
+        foreach group [clusters [lmap iterm $sinks {concat $iterm [pin_centre $iterm]}] $span] {
+            set xs [lmap sink $group {lindex $sink 1}]
+            set ys [lmap sink $group {lindex $sink 2}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            if {$index == 0} {
+                set buffer $inst
+            } else {
+                set buffer [odb::dbInst_create $block $master [$inst getName]_split$index]
+                set leaf [odb::dbNet_create $block [$net getName]_split$index]
+                $leaf setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm Y] connect $leaf
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $leaf
+                }
+                incr clones
+            }
+            $buffer setPlacementStatus PLACED
+            $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+    }
+    return [list [llength $wide] $clones]
+}
+
+# Arrival of the clock's rising edge at a pin: late at ss and early at ff, in ps
+proc clock_fixes::arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach {scene side} {ss max ff min} {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_scene] || $path_scene ne $scene} {
+                    continue
+                }
+                set time [expr {[$path arrival] * 1e12}]
+                if {![dict exists $found $scene]
+                        || ($side eq "max" ? $time > [dict get $found $scene] : $time < [dict get $found $scene])} {
+                    dict set found $scene $time
+                }
+            }
+            $paths finish
+        }
+    }
+    return $found
+}
+
+# Mean arrival of clk minus that of ring_clk at the registers of u_ring: {ss ps ff ps}
+proc clock_fixes::ring_gap {} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {![string match u_ring/* $name]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set times [arrivals $pin]
+        if {[dict size $times] != 2} {
+            continue
+        }
+        foreach scene {ss ff} {
+            dict lappend sums "$clock $scene" [dict get $times $scene]
+        }
+    }
+    set gap {}
+    foreach scene {ss ff} {
+        foreach clock {clk ring_clk} {
+            if {![dict exists $sums "$clock $scene"]} {
+                utl::error FLW 116 "no $clock register in u_ring has a propagated clock"
+            }
+            set values [dict get $sums "$clock $scene"]
+            set total 0.0
+            foreach value $values {
+                set total [expr {$total + $value}]
+            }
+            set mean($clock) [expr {$total / [llength $values]}]
+        }
+        dict set gap $scene [expr {$mean(clk) - $mean(ring_clk)}]
+    }
+    return $gap
+}
+
+# Buffers between the ring_clk port and its tree until the gap is within the tolerance at both corners.
+# Returns {buffers gap}
+proc clock_fixes::delay_ring_clock {tolerance limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {min([$pin yMin], [$core yMax]) / double($dbu) - 2.0}]
+    set gap [ring_gap]
+    set delays 0
+    while {min([dict get $gap ss], [dict get $gap ff]) > $tolerance && $delays < $limit} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net ring_clk -location [list $x $y] \
+            -buffer_name ring_clk_delay$delays -net_name ring_clk_delayed
+        incr delays
+        set gap [ring_gap]
+    }
+    return [list $delays $gap]
+}
+
