@@ -1,9 +1,17 @@
-# Nantong-ACQ timing ECO
+# Nantong-ACQ ECO on the routed database
+#
+# The ECO repairs on extracted parasitics, makes the structural fixes that sign-off asks of a routed block
+# (tie fanout, port buffers, clock leaves, the ring clock's latency), legalizes the new and resized cells
+# with every routed cell locked, and then routes every signal net again from the global routes. An
+# incremental detailed route, with only the touched nets' wires removed, read about 950,000 violations at
+# 30% of its first pass on run 008's database; routing everything again reached 0 violations there.
+# A last round swaps threshold voltage only, which keeps every cell's footprint and pins, so the wires stand.
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 read_db $build/route.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the slow and fast corners
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -21,11 +29,13 @@ foreach corner {ss ff} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Set up the wires and cells
+# Set up the wires and cells, as the routing stage does
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* TIE*}
 
 # Extract the parasitics
@@ -46,148 +56,424 @@ proc slack_ps {scene min_max} {
 proc tns_ps {scene min_max} {
     return [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $min_max] * 1e12}]
 }
-set setup_before [slack_ps ss max]
-set hold_before [slack_ps ff min]
-set before [format "setup at ss WNS %.1f ps, TNS %.1f ps; hold at ff WNS %.1f ps, TNS %.1f ps" \
-    $setup_before [tns_ps ss max] $hold_before [tns_ps ff min]]
+proc timing_line {} {
+    return [format "setup at ss WNS %.1f ps, TNS %.1f ps; hold at ff WNS %.1f ps, TNS %.1f ps" \
+        [slack_ps ss max] [tns_ps ss max] [slack_ps ff min] [tns_ps ff min]]
+}
+set before [timing_line]
 puts "eco: before, $before"
+set lines [list "before    $before"]
 
-# Keep the routed database when nothing needs fixing
-proc keep_database {reason} {
-    file copy -force $::build/route.odb $::build/eco.odb
+# Keep the routed database when no repair is asked for
+if {!$::env(ECO)} {
+    file copy -force $build/route.odb $build/eco.odb
     # The copy keeps route.odb's date, and make would then take eco.odb as older than its stamp
-    file mtime $::build/eco.odb [clock seconds]
-    set report [open $::build/eco_report.txt w]
+    file mtime $build/eco.odb [clock seconds]
+    set report [open $build/eco_report.txt w]
     puts $report "# ECO report, written by flow/eco.tcl"
-    puts $report "before    $::before"
-    puts $report "result    $reason, eco.odb is route.odb unchanged"
+    puts $report "before    $before"
+    puts $report "result    no repair asked for (ECO=0), eco.odb is route.odb unchanged"
     close $report
-    puts "eco: $reason, eco.odb is route.odb unchanged"
+    puts "eco: no repair asked for (ECO=0), eco.odb is route.odb unchanged"
     exit
 }
-if {$setup_before >= 0 && $hold_before >= 0} {
-    keep_database "no violation"
-}
-if {!$::env(ECO)} {
-    keep_database "no repair asked for (ECO=0)"
-}
 
-# Record the cells and nets as routed
+# Lock the routed cells
+# Only new and resized cells may move in legalization, so the routed placement and its timing stand.
 set routed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
-    }
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_of {}
-foreach net [$block getNets] {
-    dict set pins_of [$net getName] [llength [$net getITerms]]
-}
-
-# Repair with the routed cells locked
-# Buffers stay, so that no routed cell disappears, and only new and resized cells may move in
-# legalization.
 set locked {}
 foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-# The global routes are those that the routing stage saved with the database. Making them again here
-# with a full global_route (run 008) gave every net new guides, and the detailed router then started
-# over with 876,366 violations at 30% of its first pass, so it is not done.
-global_route -start_incremental
-if {$setup_before < 0} {
-    # Sizing, threshold swaps and pin swaps only: buffering a routed net stopped with RSZ-0074 on run 008
-    # (no tree from the global routes of u_fft/_02447_, with the global routes made again).
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-}
-if {$hold_before < 0} {
-    repair_timing -hold -hold_margin 10
+
+# Route the touched nets globally
+# The router is told to finish with congestion, and the overflow is reported: on run 008's database the
+# second incremental route after the hold repair stopped with GRT-0116, and the detailed router, which
+# routes every net again afterwards, is what judges the result.
+set ::overflow 0
+proc end_global_routes {} {
+    set report $::build/eco_congestion.rpt
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set source [open $report]
+        foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $source]] {
+            incr overflow $count
+        }
+        close $source
+    }
+    puts "eco: global route overflow $overflow"
+    set ::overflow [expr {max($::overflow, $overflow)}]
 }
 
-# Find the changed cells
-set changed {}
+# Track the nets that the changes touch
+# The repairs below swap pins and insert cells, and each change marks its nets for the global router.
+global_route -start_incremental
+
+# Repair setup on the extracted wires
+# Sizing, threshold swaps and pin swaps only: buffering a routed net stopped with RSZ-0074 on run 008
+# (no tree from the global routes of u_fft/_02447_). The margin covers the new wires of the reroute,
+# which on run 008 took back about 30 ps of a repair that had met setup with none.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+lappend lines "sizing    [timing_line]"
+puts "eco: after sizing, [timing_line]"
+
+# Repair hold on the extracted wires
+# Here the setup figures that bound the hold buffers are the extracted ones. The margin covers the reroute,
+# which left -17.1 ps of a repair to 10 ps on run 008.
+repair_timing -hold -hold_margin 15
+lappend lines "hold      [timing_line]"
+puts "eco: after hold repair, [timing_line]"
+
+# Give each tie cell one load
+# Synthesis maps one tie cell to each module; in u_capture one TIELOx1 drove 321 constant inputs with a
+# 2.2 ns slew at ss (run 008). The repair gives every load a tie cell of its own beside it.
+set ties 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed $name]} {
-        lappend changed $inst
-    } elseif {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-        lappend changed $inst
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        incr ties
     }
 }
-if {![llength $changed]} {
-    keep_database "repair changed no cell"
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1.0 $port
 }
-puts "eco: [llength $changed] new or resized cells"
+set ties_after 0
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        incr ties_after
+    }
+}
+lappend lines "ties      $ties tie cells before, $ties_after after"
+puts "eco: $ties tie cells before, $ties_after after"
 
-# Legalize the changes and unlock the rest
+# Buffer the ports that meet logic directly
+# Chip integration expects a buffer at every port that switches. Ports that already meet only buffers
+# keep them; the clock ports are left to the tree.
+proc is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+proc place_beside {inst box} {
+    # Put a new cell inside the core next to a pin box; legalization finds its site.
+    set core [$::block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $name in {clk ring_clk}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![is_buffer [$iterm getInst]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    # The port moves to a new net and the buffer joins the two.
+    set index [llength $buffered]
+    set outer [odb::dbNet_create $block port_buffer_net_$index]
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+    $bterm disconnect
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outer
+    }
+    place_beside $buffer [[lindex [$bterm getBPins] 0] getBBox]
+    lappend buffered $name
+}
+lappend lines "ports     [llength $buffered] buffered: [join $buffered {, }]"
+puts "eco: [llength $buffered] ports buffered: [join $buffered {, }]"
+
+# Split the wide clock leaves
+# A leaf buffer placed away from its registers drove them over 74 um of wire with a 195 ps slew at tt
+# (run 008), against 60 ps. Every clock net whose sinks see more than 50 ps at any corner is split into
+# clusters of at most 24 um half-perimeter, each driven by a copy of its buffer at the cluster's centre
+# and fed from the same net, so that no sink gains a level.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clusters {sinks span} {
+    # sinks: {iterm x y} lists, halved across their longer side until each fits the span
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 $half-1] $span] [clusters [lrange $sorted $half end] $span]]
+}
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+sta::worst_slack_cmd max
+set wide {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength $sinks] < 2} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > 50.0} {
+        lappend wide [list $net $driver $sinks $worst]
+    }
+}
+set clones 0
+set span [expr {24 * $dbu}]
+foreach entry $wide {
+    lassign $entry net driver sinks worst
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set feed [[$inst findITerm A] getNet]
+    set groups [clusters [lmap iterm $sinks {concat $iterm [pin_centre $iterm]}] $span]
+    set index 0
+    foreach group $groups {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        if {$index == 0} {
+            set buffer $inst
+        } else {
+            set name [$inst getName]_split$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set leaf [odb::dbNet_create $block [$net getName]_split$index]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $leaf
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            incr clones
+        }
+        set box [$block getCoreArea]
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}] \
+            [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+}
+lappend lines "clock     [llength $wide] leaves over 50 ps split, $clones buffers added"
+puts "eco: [llength $wide] clock leaves over 50 ps split, $clones buffers added"
+
+# Arrival of the clock's rising edge at a pin: late at ss and early at ff, in ps
+proc arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach {scene side} {ss max ff min} {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_scene] || $path_scene ne $scene} {
+                    continue
+                }
+                set time [expr {[$path arrival] * 1e12}]
+                if {![dict exists $found $scene]
+                        || ($side eq "max" ? $time > [dict get $found $scene] : $time < [dict get $found $scene])} {
+                    dict set found $scene $time
+                }
+            }
+            $paths finish
+        }
+    }
+    return $found
+}
+
+# Delay the ring clock to the core clock's arrival at the ring's core registers
+# Mode shift times clk and ring_clk together. The ring's configuration hold registers (ring_clk) feed the
+# cfg registers (clk) in u_ring, and the ring tree reached its registers about 140 ps before the core tree
+# reached those (run 008, ff), so their hold failed by up to 149 ps in shift. Buffers at the ring clock's
+# entry close the gap; in function the ring clock is asynchronous, and its latency costs nothing there.
+proc ring_gap {} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [[$iterm getInst] getName]
+        if {![string match u_ring/* $name]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set times [arrivals $pin]
+        if {[dict size $times] != 2} {
+            continue
+        }
+        foreach scene {ss ff} {
+            dict lappend sums "$clock $scene" [dict get $times $scene]
+        }
+    }
+    set gap {}
+    foreach scene {ss ff} {
+        foreach clock {clk ring_clk} {
+            if {![dict exists $sums "$clock $scene"]} {
+                utl::error FLW 141 "no $clock register in u_ring has a propagated clock"
+            }
+            set values [dict get $sums "$clock $scene"]
+            set mean($clock) [expr {[tcl::mathfunc::sum {*}$values] / [llength $values]}]
+        }
+        dict set gap $scene [expr {$mean(clk) - $mean(ring_clk)}]
+    }
+    return $gap
+}
+proc ::tcl::mathfunc::sum {args} {
+    set total 0.0
+    foreach value $args {
+        set total [expr {$total + $value}]
+    }
+    return $total
+}
+set gap [ring_gap]
+set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set delays 0
+while {min([dict get $gap ss], [dict get $gap ff]) > 15.0 && $delays < 24} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net ring_clk \
+        -location [list [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2.0 / $dbu}] \
+            [expr {[$ring_pin yMin] / double($dbu) - 4.0}]] \
+        -buffer_name ring_clk_delay$delays -net_name ring_clk_delayed
+    incr delays
+    set gap [ring_gap]
+}
+set gap_line [format "ring clock %d delay buffers; core minus ring arrival in u_ring %.1f ps at ss, %.1f ps at ff" \
+    $delays [dict get $gap ss] [dict get $gap ff]]
+lappend lines $gap_line
+puts "eco: $gap_line"
+
+# Legalize the new and resized cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
 detailed_placement
+check_placement
+end_global_routes
+
+# Repair hold again on the global routes
+# The split clock leaves, the ring clock's delay and the port buffers have no extracted wires, so the hold
+# that they change is repaired once more on the global routes. At run 008's global route the estimate read
+# hold within 1 ps of the extracted figure; its setup read about 50 ps worse, which bounds this repair.
+estimate_parasitics -global_routing
+lappend lines "global    [timing_line]"
+puts "eco: at global route, [timing_line]"
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+end_global_routes
+estimate_parasitics -global_routing
+lappend lines "hold      [timing_line] (global routes)"
+puts "eco: after the second hold repair, [timing_line]"
+
+# Unlock the routed cells
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
-check_placement
 
-# Drop the wires of every net that the changes touched
-# A net is touched when its pins changed or one of its cells was resized, added or moved.
-set touched {}
+# Route every signal net again from the global routes
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_of $name] || [dict get $pins_of $name] != [llength [$net getITerms]]} {
-        dict set touched $net 1
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name]} {
-        lassign [dict get $routed $name] master location orient
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
-            continue
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net 1
-        }
-    }
-}
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set rerouted [dict size $touched]
-puts "eco: $rerouted nets to route again"
-
-# Route the changes
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 global_connect
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# Route in detail
+detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route violations $violations"
+write_db $build/eco_routed.odb
+extract $build/eco_routed.spef
+lappend lines "routed    [timing_line]"
+puts "eco: routed, [timing_line]"
 
-# Write the checkpoint
+# Last round: threshold swaps only
+# A swap between LVT and SLVT keeps the footprint and the pins, so the wires stand and need no new route.
+set swapped 0
+if {[slack_ps ss max] < 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -sequence vt_swap -repair_tns 100
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            utl::error FLW 142 "the threshold swaps added $name"
+        }
+        set old [[ord::get_db] findMaster [dict get $masters $name]]
+        set new [$inst getMaster]
+        if {$old ne $new} {
+            if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+                utl::error FLW 143 "the threshold swap of $name changed its size"
+            }
+            incr swapped
+        }
+    }
+}
+lappend lines "swaps     $swapped cells swapped to another threshold: [timing_line]"
+puts "eco: $swapped threshold swaps, [timing_line]"
+
+# Write the checkpoint and the report
 write_db $build/eco.odb
-
-# Report the timing after the ECO
-extract $build/eco_after.spef
 set report [open $build/eco_report.txt w]
 puts $report "# ECO report, written by flow/eco.tcl"
-puts $report "before    $before"
-puts $report [format "after     setup at ss WNS %.1f ps, TNS %.1f ps; hold at ff WNS %.1f ps, TNS %.1f ps" \
-    [slack_ps ss max] [tns_ps ss max] [slack_ps ff min] [tns_ps ff min]]
-puts $report "cells     [llength $changed] new or resized, $rerouted nets routed again"
-puts $report "routing   $violations violations"
+foreach line $lines {
+    puts $report $line
+}
+puts $report "routing   global route overflow up to $overflow; detailed route $violations violations"
 close $report
 puts [exec cat $build/eco_report.txt]
+report_checks -path_delay max -scenes [sta::find_scene ss] -fields {slew capacitance fanout} \
+    > $build/eco_setup_ss.txt
+report_checks -path_delay min -scenes [sta::find_scene ff] > $build/eco_hold_ff.txt
 if {$violations} {
     utl::error FLW 140 "the ECO route left $violations violations, see $build/eco_drc.rpt"
 }
