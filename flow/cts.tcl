@@ -233,9 +233,12 @@ report_clock_skew -hold -scenes [sta::find_scene ff]
 
 # Split the wide leaf nets and delay the ring clock (see flow/clock_fixes.tcl)
 source flow/clock_fixes.tcl
-clock_fixes::split_wide_clock_nets 45.0 24.0
+lassign [clock_fixes::split_wide_clock_nets 45.0 24.0] wide clones
+puts "cts: $wide clock nets over 45 ps of slew split, $clones buffers added"
 estimate_parasitics -placement
-clock_fixes::delay_ring_clock 10.0 24
+lassign [clock_fixes::delay_ring_clock 10.0 24] delays gap
+puts [format "cts: %d ring clock delay buffers, ring to core gap %.1f ps at ss and %.1f ps at ff" \
+    $delays [dict get $gap ss] [dict get $gap ff]]
 
 # Repair setup at the slow corner and hold at both
 # Hold is repaired to 10 ps, a fifth of the fakeram's 50 ps hold. That hold is one typical figure for
