@@ -125,3 +125,23 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - 0 (signoff drc, routing)
      - 10,846
      - ``008_first_routed_block.rst``
+   * - 009
+     - 64e2a19
+     - ECO on run 008's routed database: repair on extracted wires, then every signal net routed again; cut off in the detailed route when the machine was replaced
+     - +82.0 (global route, before the detailed route)
+     - n/a
+     - -31.1 (global route, FF)
+     - 0
+     - 18,677 (router, first iteration)
+     - n/a
+     - ``009_eco_reroute.rst``
+   * - 010
+     - 11e2945
+     - synthesis to clock tree from an empty build, with tie fanout, port buffers, leaf split and ring delay
+     - +1.2 (after the tree)
+     - 0
+     - +5.5 (FF)
+     - n/a
+     - n/a
+     - 10,012.8 (placed)
+     - ``010_fixes_in_placement_and_tree.rst``

@@ -20,7 +20,11 @@ and straps. The fakeram macros are empty black boxes in the GDS.
 ## Targets and results
 
 The figures come from `make signoff ECO=0` on run 008 (flow of commit
-5991a28 plus the ECO switch, landed in bb8e20c; RTL of c2c9067):
+5991a28 plus the ECO switch, landed in bb8e20c; RTL of c2c9067), except the
+one-point-a-bump drop (run 009, same database). The flow at the head of
+`main` has changed since (placement, clock tree and ECO; runs 009 and 010)
+and has been run only to the clock tree, so no sign-off figure comes from it
+yet. The run 008 sign-off is
 `signoff run signoff/nantong_acq.toml` with every check, the three power
 runs and the own checks, on the routed database without the timing ECO.
 The verdict is SIGNOFF FAIL on slack, clocks and electrical; 25 checks pass.
@@ -40,7 +44,7 @@ Every miss is listed in `signoff/pending`.
 | DRC, LVS | the kit's deck clean | pass (258 rules on 101 of 504 windows; LVS traced to cell pins, no device deck) | `signoff` drc, lvs | met |
 | SLVT share | at most 28% of cells | 19.0% (15,384 of 80,997) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.52% VDD, 2.00% VSS with feeds over the straps under each pad; one point a bump: 3.24% and 2.57% at the floorplan only | `signoff` ir, `ir_floorplan.txt` | met as fed; one point a bump open (pending) |
+| Static IR drop | at most 2.4% | 1.52% VDD, 2.00% VSS with feeds over the straps under each pad; one point a bump: 3.38% VDD and 3.08% VSS on the same routed database (run 009) | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met as fed; one point a bump open (pending) |
 | Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 2.60 mW, capture 2.60 mW, workload 28.44 mW (9.1% and 9.1%); macros 65.8 mW in every run | `signoff --only power` per workload, `make power-ratios` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
 | Control outputs after reset | never unknown | known after reset | `make four-state` on the synthesized netlist | met on the synthesized netlist |
@@ -68,24 +72,35 @@ whole number of M7 track triples, the routed area gives 275.712 x 172.320 um
 `die_area_um2`.
 
 Open, each in `signoff/pending` with its figure:
+- `make signoff` has run end to end only with `ECO=0` on run 008's database,
+  where earlier stages had been built step by step, not from a clean
+  checkout. On a new machine with an empty build folder, run 010 rebuilt
+  synthesis to the clock tree from the committed files in about 17 minutes;
+  routing, the ECO and sign-off of the present flow take about five hours
+  more (runs 008 and 009) and have not run.
 - Timing: setup -63.6 ps at SS, hold -90.0 ps in mode func and -148.7 ps in
-  mode shift. The timing ECO on the routed database does not work yet: setup
-  repair with buffering stops with RSZ-0074, sizing alone reaches +0.005 ps,
-  and after the hold repair's 2,550 new cells the incremental detailed route
-  reads about 950,000 violations at 30% of its first pass (run 008). Routing
-  every wire again after the repair gave 0 violations and, on the flow's own
-  extraction, setup -33.7 ps and hold -17.1 ps; that variant is not in the
-  flow yet and signoff has not judged it. The sign-off database is therefore the routed one without the ECO
-  (`make signoff ECO=0`).
+  mode shift (run 008, no ECO). The ECO in the flow now repairs on the
+  extracted wires and routes every signal net again, since the incremental
+  detailed route read about 950,000 violations at 30% of its first pass
+  (run 008). On run 008's database it reached setup +82.0 ps and hold
+  -31.1 ps on the global-route estimate before its detailed route, which was
+  cut off when the machine was replaced (run 009). No routed ECO result and
+  no sign-off of it exist.
 - Hold in mode shift: the ring's configuration registers (ring_clk) into the
-  cfg registers' D pins (clk), which the flow SDC never times together.
+  cfg registers' D pins (clk). The clock tree now delays the ring clock at
+  its entry until it reaches u_ring within 3.4 ps of the core clock (run 010,
+  placement estimate); not yet routed or signed off.
 - Clock slew at TT (194.55 ps against 60 ps) and port skew (77 ps against
-  48.8 ps), from a tree built and judged on estimated wires: its skew at SS
-  was 160.4 ps after the tree and is 201.6 ps on the extracted routed wires.
-- One tie cell drives 321 loads (slew up to 2.24 ns), and 11 ports meet logic
-  with no buffer: the flow needs tie-fanout repair and port buffers.
-- IR drop with one point a bump is known only from the floorplan estimate
-  (3.24% VDD).
+  48.8 ps) in run 008. The tree now splits every leaf net over 45 ps of
+  estimated slew (53 nets in run 010); the port skew is not addressed: the
+  earliest port registers sit 99 to 105 ps before the mean on the estimate,
+  and the clk skew there is 170.8 ps.
+- Tie fanout and port buffers: placement now gives each tie cell a handful
+  of loads (393 tie cells) and each port a buffer (199), run 010; not yet
+  routed or signed off.
+- IR drop with one point a bump: 3.38% VDD and 3.08% VSS on run 008's routed
+  database (run 009), against 2.4%. Each bump fed over the straps under its
+  pad gives 1.52% and 2.00%, the signed-off figures.
 
 The figures in this file come from run 008 unless a row names another run.
 
