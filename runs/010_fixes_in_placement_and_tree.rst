@@ -72,6 +72,26 @@ buffer of the root) and ``u_peak/_32711_`` (99 ps); the other port registers
 lie 30 to 43 ps before it. Run 008's port-skew miss (77 ps against 48.8 ps)
 is therefore not answered by this run.
 
-Not done: routing, the ECO and sign-off of this tree. The detailed route
+Global route
+------------
+
+A scratch copy of ``flow/route.tcl`` that stops after writing the global
+routes ran on this tree (``NUM_THREADS=12``, about 40 minutes, most of it in
+the setup repair):
+
+.. code-block:: text
+
+   route: global route overflow 0
+   route: at global route, setup WNS -233.2 ps at ss, hold WNS -62.8 ps at ff
+   route: global route overflow 0
+   route: after repair, setup WNS -58.4 ps at ss, hold WNS -80.9 ps at ff
+
+Run 008's tree read -177.6 ps before and -112.8 ps after the same repair,
+and -87.5 ps of hold. The tree routes globally without overflow, and the
+repair ends 54 ps closer on setup; the start is 56 ps worse, which was not
+traced. Both figures are estimates on the global routes, which run 008
+showed to be pessimistic for setup against the extraction.
+
+Not done: detailed routing, the ECO and sign-off of this tree. The detailed route
 takes about two hours at this size and the ECO another two (runs 008 and
 009), which did not fit the session that made this run.

@@ -137,11 +137,11 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - ``009_eco_reroute.rst``
    * - 010
      - 11e2945
-     - synthesis to clock tree from an empty build, with tie fanout, port buffers, leaf split and ring delay
-     - +1.2 (after the tree)
+     - synthesis to clock tree from an empty build, with tie fanout, port buffers, leaf split and ring delay; global route in a scratch copy
+     - +1.2 (after the tree); -58.4 (global route, after repair)
+     - 0 (after the tree)
+     - +5.5 (FF, after the tree); -80.9 (global route)
      - 0
-     - +5.5 (FF)
-     - n/a
      - n/a
      - 10,012.8 (placed)
      - ``010_fixes_in_placement_and_tree.rst``
