@@ -76,7 +76,7 @@ Global route
 ------------
 
 A scratch copy of ``flow/route.tcl`` that stops after writing the global
-routes ran on this tree (``NUM_THREADS=12``, about 40 minutes, most of it in
+routes ran on this tree (``NUM_THREADS=12``, about 13 minutes with
 the setup repair):
 
 .. code-block:: text
