@@ -442,7 +442,17 @@ if {[slack_ps ss max] < 0} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -sequence vt_swap -repair_tns 100
+    # Refresh the estimate before the repair
+    # The global-route estimate goes stale once every wire is routed again, and repair_timing then
+    # stops with EST-0104 (inconsistent parasitics state). A fresh placement estimate clears that, and
+    # the extraction is read back over it.
+    # If the repair still refuses, the routed database stands without the swaps, and the report says so.
+    estimate_parasitics -placement
+    read_spef $build/eco_routed.spef
+    if {[catch {repair_timing -setup -sequence vt_swap -repair_tns 100} message]} {
+        puts "eco: the threshold swap round stopped: $message"
+        lappend lines "swaps     round stopped by the tool: $message"
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
@@ -457,6 +467,12 @@ if {[slack_ps ss max] < 0} {
             incr swapped
         }
     }
+}
+
+# Extract again for the final figures
+# The swapped cells' nets were estimated again by the repair.
+if {$swapped} {
+    extract $build/eco_swapped.spef
 }
 lappend lines "swaps     $swapped cells swapped to another threshold: [timing_line]"
 puts "eco: $swapped threshold swaps, [timing_line]"
