@@ -145,3 +145,13 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - n/a
      - 10,012.8 (placed)
      - ``010_fixes_in_placement_and_tree.rst``
+   * - 011
+     - ff4d444
+     - ``make signoff`` from an empty build with the rerouting ECO (a second invocation after the ECO's fix); SIGNOFF FAIL, 21 checks pass
+     - -46.9 (sign-off)
+     - -131.7 (sign-off, 6 endpoints)
+     - -37.5 (FF, func); -65.1 (SS, shift)
+     - 0
+     - 1,684 open nets after the ECO; 22,380 V1.M2.EN.2 and 3 more rules
+     - 11,393 (sign-off)
+     - ``011_signoff_from_empty_build.rst``

@@ -9,44 +9,45 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Routed nantong_acq, run 008](doc/layout.png)
+![Routed nantong_acq, run 011](doc/layout.png)
 
-The picture is the GDS of run 008, routed with no violation (277.056 x
-173.160 um; M3 red, M4 blue, M5 green, M6 orange, M7 violet; drawn by
-`flow/layout_image.py` and reduced to 640 pixels): the logic fills the north
+The picture is the GDS of run 011 after the ECO (277.056 x 173.160 um; M3
+red, M4 blue, M5 green, M6 orange, M7 violet; drawn by
+`flow/layout_image.py` and reduced to 640 pixels). The logic fills the north
 band, and the south half holds the eight macros, crossed by M5 to M7 wires
 and straps. The fakeram macros are empty black boxes in the GDS.
 
 ## Targets and results
 
-The figures come from `make signoff ECO=0` on run 008 (flow of commit
-5991a28 plus the ECO switch, landed in bb8e20c; RTL of c2c9067), except the
-one-point-a-bump drop (run 009, same database). The flow at the head of
-`main` has changed since (placement, clock tree and ECO; runs 009 and 010)
-and has been run only to the clock tree, so no sign-off figure comes from it
-yet. The run 008 sign-off is
-`signoff run signoff/nantong_acq.toml` with every check, the three power
-runs and the own checks, on the routed database without the timing ECO.
-The verdict is SIGNOFF FAIL on slack, clocks and electrical; 25 checks pass.
-Every miss is listed in `signoff/pending`.
+The figures come from run 011, `make signoff NUM_THREADS=12` from an empty
+build folder on commit ff4d444 (RTL of c2c9067). The first invocation, on
+f1e3fe1, stopped in the ECO's last round. ff4d444 changed only
+`flow/eco.tcl`, and a second invocation redid the ECO and every later stage.
+The verdict of `signoff run signoff/nantong_acq.toml` is SIGNOFF FAIL: 21
+checks pass, and routing, drc, lvs, parasitics, slack, clocks and
+electrical fail. Every failing item is listed in `signoff/pending`. The
+ECO's reroute left 1,684 nets open and wrote its database without the
+router's patches, so the layout checks that run 008 (no ECO) passed fail
+here. The head of `main` has two flow changes since (port registers in the
+clock tree, a denser M8 and M9 mesh) that no routed run has used yet.
 
-| Target | Requirement | Measured (run 008) | Source | State |
+| Target | Requirement | Measured (run 011) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -63.6 ps, 55 of 19,198 endpoints | `signoff` slack | open (pending) |
-| Hold | met at every corner, fakeram's 50 ps input hold | func: -90.0 ps at FF (501 endpoints); shift: -148.7 ps at SS, -110.3 ps at FF | `signoff` slack | open (pending) |
-| Clock quality | slew at most 60 ps at TT; port registers near the mean arrival | 194.55 ps (220 of 8,927 pins); port skew 77 ps against 48.8 ps | `signoff` clocks | open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 400 pins over 320 ps on one tie net; 11 ports unbuffered | `signoff` electrical | open (pending) |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -46.9 ps, 6 of 19,198 endpoints (with 1,684 nets unrouted) | `signoff` slack | open (pending) |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func: -37.5 ps at FF (25 endpoints); shift: -65.1 ps at SS; recovery -3.8 ps from `rst_n` | `signoff` slack | open (pending) |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | slew met; port skew 65.0 ps, 27 of 185 over | `signoff` clocks | slew met; port skew open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 130 pins over 320 ps at SS, worst 0.433 ns; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.2 cycles at 2 lanes, so 3,264.2 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 81,007 routed (80,997 cells and 10 macros; taps and fill left out) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um, 51.6% routed; at 52% the routed area gives 275.712 x 172.320 um | `make block-report`, `check_floorplan.py` | met within 1%; figure for the lock given |
-| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | 0 violations, opens or shorts; 1,443 of 4,329 M7 tracks reserved and empty; M8 and M9 power only | `signoff` routing, `check_floorplan.py`, `make m7-check` | met |
-| DRC, LVS | the kit's deck clean | pass (258 rules on 101 of 504 windows; LVS traced to cell pins, no device deck) | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 19.0% (15,384 of 80,997) | `make block-report` | met |
-| Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.52% VDD, 2.00% VSS with feeds over the straps under each pad; one point a bump: 3.38% VDD and 3.08% VSS on the same routed database (run 009) | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met as fed; one point a bump open (pending) |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 2.60 mW, capture 2.60 mW, workload 28.44 mW (9.1% and 9.1%); macros 65.8 mW in every run | `signoff --only power` per workload, `make power-ratios` | met |
-| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
+| Placed instances | about 50,000 | 81,007 routed in run 008 (80,997 cells and 10 macros; taps and fill left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um; at 52% the routed area of run 008 gives 275.712 x 172.320 um | `make block-report`, `check_floorplan.py` | figure for the lock given |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | 1,684 open nets and 29,000 rule markers after the ECO's reroute, and ECO wires on M7 in the reserved bands; run 008 without the ECO had none | `signoff` routing, `check_floorplan.py` | open (pending) |
+| DRC, LVS | the kit's deck clean | V1.M2.EN.2 22,380 and 3 more rules; 1,684 opens; 12 wires missing from the GDS; run 008 passed both | `signoff` drc, lvs | open (pending) |
+| SLVT share | at most 28% of cells | 19.0% in run 008 | `make block-report` | met in run 008 |
+| Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) in run 008 | `make block-report` | met in run 008 |
+| Static IR drop | at most 2.4% | 1.53% VDD, 2.01% VSS fed over the straps under each pad; one point a bump 3.39% VDD, 3.10% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met as fed; one point a bump open (pending) |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | power check passed for each workload; ratios in run 008: 9.1% and 9.1% | `signoff --only power` per workload, `make power-ratios` | met in run 008 |
+| Scan | 16 chains, every ICG's SE on `scan_en` | 16 chains of 557 or 558 flops, 128 clock gates on `scan_en` (`check_scan` on run 011's final database); flushed on run 008's routed netlist | `make check`, `make shift-sim` | met in function; shift hold open |
 | Control outputs after reset | never unknown | known after reset | `make four-state` on the synthesized netlist | met on the synthesized netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv and rtl pass (rtl: 420 of 29,458 points on random runs); gatesim 22 of 22 | `signoff` | met |
@@ -58,9 +59,9 @@ Every miss is listed in `signoff/pending`.
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
 model; mutants and coverage, both in CI; constraints by mode; the flow from
-synthesis to GDS and the views (clock tree, routing to zero violations, fill,
-GDS through KLayout, abstract and one timing view a corner); `make signoff`
-end to end; the project's own scripts, each seen to fail on its bad inputs.
+synthesis to GDS and the views; `make signoff` run from an empty build
+folder to every check's verdict (run 011); the project's own scripts, each
+seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067, unchanged since: later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -69,40 +70,31 @@ routed block of run 008 has 10,845.8 um2 of standard cells (signoff's
 (47,975 um2, 1,443 M7 track triples wide), to 51.6%. At 52% and 1.6:1 with a
 whole number of M7 track triples, the routed area gives 275.712 x 172.320 um
 (47,510.7 um2, 1,436 triples): that is the outline figure for a goal on
-`die_area_um2`.
+`die_area_um2`. Run 011 after its ECO has 11,393 um2 of cells.
 
 Open, each in `signoff/pending` with its figure:
-- `make signoff` has run end to end only with `ECO=0` on run 008's database,
-  where earlier stages had been built step by step, not from a clean
-  checkout. On a new machine with an empty build folder, run 010 rebuilt
-  synthesis to the clock tree from the committed files in about 17 minutes;
-  routing, the ECO and sign-off of the present flow take about five hours
-  more (runs 008 and 009) and have not run.
-- Timing: setup -63.6 ps at SS, hold -90.0 ps in mode func and -148.7 ps in
-  mode shift (run 008, no ECO). The ECO in the flow now repairs on the
-  extracted wires and routes every signal net again, since the incremental
-  detailed route read about 950,000 violations at 30% of its first pass
-  (run 008). On run 008's database it reached setup +82.0 ps and hold
-  -31.1 ps on the global-route estimate before its detailed route, which was
-  cut off when the machine was replaced (run 009). No routed ECO result and
-  no sign-off of it exist.
-- Hold in mode shift: the ring's configuration registers (ring_clk) into the
-  cfg registers' D pins (clk). The clock tree now delays the ring clock at
-  its entry until it reaches u_ring within 3.4 ps of the core clock (run 010,
-  placement estimate); not yet routed or signed off.
-- Clock slew at TT (194.55 ps against 60 ps) and port skew (77 ps against
-  48.8 ps) in run 008. The tree now splits every leaf net over 45 ps of
-  estimated slew (53 nets in run 010); the port skew is not addressed: the
-  earliest port registers sit 99 to 105 ps before the mean on the estimate,
-  and the clk skew there is 170.8 ps.
-- Tie fanout and port buffers: placement now gives each tie cell a handful
-  of loads (393 tie cells) and each port a buffer (199), run 010; not yet
-  routed or signed off.
-- IR drop with one point a bump: 3.38% VDD and 3.08% VSS on run 008's routed
-  database (run 009), against 2.4%. Each bump fed over the straps under its
-  pad gives 1.52% and 2.00%, the signed-off figures.
+- The ECO's reroute (run 011): 1,684 nets open, the router's patches
+  dropped because the database is written after the extraction, and ECO
+  wires on M7 in the reserved bands. These fail routing, drc, lvs and
+  parasitics, which run 008 without the ECO passed. The ECO's second hold
+  repair, on the global-route estimate, also put hold buffers into setup
+  paths (setup -118.3 ps routed before the threshold swaps).
+- Timing: setup -46.9 ps at SS, hold -37.5 ps at FF in mode func and
+  -65.1 ps at SS in mode shift, recovery -3.8 ps from `rst_n` (run 011,
+  measured with the open nets above).
+- Port skew: 65.0 ps against 48.8 ps, 27 of 185 port registers over
+  (run 011). The clock tree now delays early port registers (6 buffers,
+  every port register within -16.0 to +28.3 ps of the mean on the placement
+  estimate); not routed or signed off.
+- Signal slew: 130 pins over 320 ps at SS, worst 0.433 ns (run 011); not
+  traced.
+- IR drop with one point a bump: 3.39% VDD and 3.10% VSS (run 011), against
+  2.4%. Fed under each pad the drop is 1.53% and 2.01%, the signed-off
+  figures. The grid now has 1.9 um M8 and M9 straps every 3 um, for which the
+  floorplan estimate with one point a bump is 2.02% and 1.60%; not routed
+  or signed off.
 
-The figures in this file come from run 008 unless a row names another run.
+The figures in this file come from run 011 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -133,10 +125,9 @@ Known weaknesses, listed and not yet fixed:
   which have no reset, and the interface calls it undefined in function.
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
-- In run 008 the routing stage's own timing report (`route_report.txt`) read
-  the global-route estimate, not the extraction, since `extract_parasitics`
-  does not annotate the timer. `route.tcl` now reads the SPEF back, as the
-  ECO, views and clock report do, but no routing has run with it yet.
+- The routing stage's own timing report (`route_report.txt`) reads the
+  extraction back since run 011 (setup -41.9 ps, hold -58.0 ps there). In
+  run 008 it read the global-route estimate.
 - signoff's rtl check rests on a `[[retimed]]` list of the 42 register bits
   that synthesis removed, written out from the check's own report for this
   netlist. Why synthesis could remove each was not traced, and a new
