@@ -108,6 +108,29 @@ pass. Failed: routing, drc, lvs, parasitics, slack, clocks and electrical.
 
 The three power runs passed (``power`` 4 of 4 in each).
 
+The project's own checks on the final database, from ``make own-checks``:
+
+.. code-block:: text
+
+   report_block: without taps, fill, decap   88877 (88867 standard cells, 10 macros; 6912 taps, 712717 fill and decap left out)
+   report_block: standard-cell area          11393.1 um2 (taps 201.6 um2, macros 12640.3 um2)
+   report_block: pass utilization 52.8% (cells, taps and macros over the core), target 52 +- 1%
+   report_block: pass SLVT share 18.3% of standard cells by count, at most 28%
+   report_block: pass gated flip-flops 96.6% (8620 of 8921), at least 92%
+   clock_report: clk 8787 sinks, insertion 514.0 ps and skew 170.6 ps at ss
+   clock_report: ring_clk 140 sinks, insertion 448.2 ps and skew 27.2 ps at ss
+   power_ratios: idle          68.540    65.822     2.718    9.2%   12.0%  pass
+   power_ratios: capture       68.537    65.822     2.714    9.2%   18.0%  pass
+   check_flush: pass, 16 chains flushed
+   check_m7: PASS, 0 kinds of metal where none may be
+   check_floorplan: FAIL no M7 metal in the reserved bands; u_fft/net16693 at 72.147 um, ...
+
+``check_m7.py`` finds no metal on the reserved M7 tracks, and
+``check_floorplan.py`` finds ECO wires inside the reserved bands. Which band
+edge each script takes was not compared. Because the clean database already
+fails, the floorplan check's bad-input case ``m7_power_in_band`` no longer
+finds its expected line first, and that case fails too.
+
 Diagnosis
 ---------
 
