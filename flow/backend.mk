@@ -17,7 +17,7 @@ LAYOUT_IMAGE ?= runs/nantong_acq_layout.png
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/clock_report.txt
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,$@,flow/cts.tcl $(BUILD_DIR)/place.odb $(CONSTRAINTS),SDC=$(SDC))
+	$(call stamp,$@,flow/cts.tcl flow/clock_fixes.tcl $(BUILD_DIR)/place.odb $(CONSTRAINTS),SDC=$(SDC))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(call stage,cts,$(RUN) flow/cts.tcl)

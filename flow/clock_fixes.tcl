@@ -12,7 +12,16 @@
 # at the ring clock's entry close the gap; in function the ring clock is asynchronous, and its latency
 # costs nothing there.
 #
-# Both need the timer loaded, with the tree's clocks propagated, and leave the new cells for legalization.
+# delay_early_port_registers: signoff's clocks check holds the registers on port paths within 48.8 ps (5% of
+# the period) of the mean arrival of clk at all its registers. In run 008 six of 185 were over at ss, and
+# in run 010's tree the reset synchronizers and the first register of scan chain 0 shared one early branch
+# (delaynet_9_clk), 84 ps before the mean at ss and 41 ps at ff. Each group of early port registers on one
+# clock net is moved to a new net behind a BUFx2 placed at its first register, a buffer a round, until each
+# is within the tolerance at ss. Late port registers are left as they are. Which registers are port
+# registers follows signoff: ends of paths from the data inputs and starts of paths to the outputs, with
+# scan_en and test_mode held at 0 as in mode func, clock gates and macros left out.
+#
+# All three need the timer loaded, with the tree's clocks propagated, and leave the new cells for legalization.
 
 namespace eval clock_fixes {}
 
@@ -195,3 +204,120 @@ proc clock_fixes::delay_ring_clock {tolerance limit} {
     return [list $delays $gap]
 }
 
+# Midpoint of early and late arrival of the clock's rising edge at a register clock pin, per scene, in ps
+proc clock_fixes::mid_arrivals {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene]} {
+                continue
+            }
+            dict lappend times $scene [expr {[$path arrival] * 1e12}]
+        }
+        $paths finish
+    }
+    if {![info exists times]} {
+        return {}
+    }
+    dict for {scene values} $times {
+        dict set found $scene [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    }
+    return $found
+}
+
+# Mean of the midpoints over every register of clk, macros left out, per scene
+proc clock_fixes::mean_arrivals {} {
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {![is_register [[sta::sta_to_db_pin $pin] getInst]]} {
+            continue
+        }
+        dict for {scene time} [mid_arrivals $pin] {
+            dict lappend sums $scene $time
+        }
+    }
+    return [dict map {scene values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# A register that the tree clocks: a cell with a CLK pin that is no macro and no clock gate
+proc clock_fixes::is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"}]
+}
+
+# Registers on paths from the data inputs and to the outputs of the core clock: {instance name} list
+proc clock_fixes::port_registers {inputs outputs} {
+    set found {}
+    # As in function: scan shift and test mode off
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    foreach port [list [get_ports $inputs]] {
+        foreach path [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint -path_delay max] {
+            set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+            if {$pin ne "NULL" && [is_register [$pin getInst]]} {
+                dict set found [[$pin getInst] getName] 1
+            }
+        }
+    }
+    foreach port [list [get_ports $outputs]] {
+        foreach path [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 100 \
+                -path_delay max] {
+            set pin [sta::sta_to_db_pin [get_property $path startpoint]]
+            if {$pin ne "NULL" && [is_register [$pin getInst]]} {
+                dict set found [[$pin getInst] getName] 1
+            }
+        }
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    return [dict keys $found]
+}
+
+# Offsets of the port registers from the mean at ss and ff: {name {ss ps ff ps}}
+proc clock_fixes::port_offsets {names} {
+    set means [mean_arrivals]
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        set times [mid_arrivals [sta_pin $iterm]]
+        dict set found $name [dict map {scene time} $times {expr {$time - [dict get $means $scene]}}]
+    }
+    return $found
+}
+
+# Buffers between the tree and each group of port registers that the clock reaches more than the
+# tolerance before the mean at ss, one a round on each group's own net, until each is within it.
+# Returns {buffers worst-offsets}
+proc clock_fixes::delay_early_port_registers {inputs outputs tolerance limit} {
+    set block [ord::get_db_block]
+    set names [port_registers $inputs $outputs]
+    set buffers 0
+    for {set round 0} {$round < $limit} {incr round} {
+        set offsets [port_offsets $names]
+        set early {}
+        dict for {name times} $offsets {
+            if {[dict get $times ss] < -$tolerance} {
+                set iterm [[$block findInst $name] findITerm CLK]
+                dict lappend early [[$iterm getNet] getName] $iterm
+            }
+        }
+        if {![dict size $early]} {
+            break
+        }
+
+        dict for {net iterms} $early {
+            set box [[[lindex $iterms 0] getInst] getBBox]
+            set pins [lmap iterm $iterms {get_full_name [sta_pin $iterm]}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+                -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+                -buffer_name port_clk_delay$buffers -net_name port_clk_delayed$buffers
+            incr buffers
+        }
+        estimate_parasitics -placement
+    }
+    return [list $buffers [port_offsets $names]]
+}

@@ -240,6 +240,21 @@ lassign [clock_fixes::delay_ring_clock 10.0 24] delays gap
 puts [format "cts: %d ring clock delay buffers, ring to core gap %.1f ps at ss and %.1f ps at ff" \
     $delays [dict get $gap ss] [dict get $gap ff]]
 
+# Delay the early port registers (see flow/clock_fixes.tcl)
+# The ports are those that constraints/func.sdc times against the core clock; scan_en and test_mode are
+# held by case analysis in every mode. A tolerance of 20 ps leaves 28.8 ps of the limit to routing.
+set port_inputs {smp_valid smp_data[*] code_valid code_data[*] res_ready rst_n scan_in[*]}
+set port_outputs {smp_ready code_ready res_valid res_data[*] scan_out[*]}
+lassign [clock_fixes::delay_early_port_registers $port_inputs $port_outputs 20.0 8] delays offsets
+set low {}
+set high {}
+dict for {name times} $offsets {
+    lappend low [dict get $times ss]
+    lappend high [dict get $times ss]
+}
+puts [format "cts: %d port clock delay buffers, %d port registers from %+.1f to %+.1f ps of the mean at ss" \
+    $delays [dict size $offsets] [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+
 # Repair setup at the slow corner and hold at both
 # Hold is repaired to 10 ps, a fifth of the fakeram's 50 ps hold. That hold is one typical figure for
 # every corner, and each macro clock comes from a buffer of its own whose routed wire can move it by a
