@@ -32,10 +32,12 @@ set m7_offset [expr {fmod($m7_first - $core_left + 10 * $m7_period, $m7_period)}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_period -offset $m7_offset
 
 # Lay the M8 and M9 mesh
-# VDD and VSS straps alternate every 5 um, so that every 25 um pad of either net has straps of its own
-# net under it. Wide M8 and M9 need 1 um of spacing, which 3.4 um leaves well clear.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0
+# VDD and VSS straps alternate every 3 um, so that every 25 um pad of either net has straps of its own
+# net under it. The straps are as wide and as close as the deck allows (2 um at most, 1 um apart), with
+# 0.1 um to spare on each, because M9 is thin: fed at one point a bump, 1.6 um straps every 5 um read
+# 3.38% of drop against 2.4%.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
 
 # Connect the layers
 # The cut pitches keep V6 and V8 arrays at the deck's spacing, which pdngen's own arrays break.
