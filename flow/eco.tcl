@@ -437,6 +437,7 @@ puts "eco: routed, [timing_line]"
 # Last round: threshold swaps only
 # A swap between LVT and SLVT keeps the footprint and the pins, so the wires stand and need no new route.
 set swapped 0
+set swaps {}
 if {[slack_ps ss max] < 0} {
     set masters {}
     foreach inst [$block getInsts] {
@@ -464,6 +465,7 @@ if {[slack_ps ss max] < 0} {
             if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
                 utl::error FLW 143 "the threshold swap of $name changed its size"
             }
+            lappend swaps "$name\t[$new getName]"
             incr swapped
         }
     }
@@ -477,8 +479,15 @@ if {$swapped} {
 lappend lines "swaps     $swapped cells swapped to another threshold: [timing_line]"
 puts "eco: $swapped threshold swaps, [timing_line]"
 
-# Write the checkpoint and the report
-write_db $build/eco.odb
+# Write the swaps and the report
+# flow/eco_apply.tcl applies the swaps to eco_routed.odb, which still has the router's patches, and writes
+# eco.odb.
+set output [open $build/eco_swaps.txt w]
+puts $output "# Threshold swaps of the ECO's last round, written by flow/eco.tcl: instance and new cell"
+foreach swap $swaps {
+    puts $output $swap
+}
+close $output
 set report [open $build/eco_report.txt w]
 puts $report "# ECO report, written by flow/eco.tcl"
 foreach line $lines {
