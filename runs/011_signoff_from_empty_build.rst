@@ -185,6 +185,10 @@ Changes made after this run, none of them routed yet
   (``bash .ci/run`` on a clean clone, ``NUM_THREADS=3``) passed with both
   changes: 4 passed, 0 failed.
 
-Not done: the ECO's reroute (fresh global routes for every net before the
-wires are destroyed, the database written before extraction) and its second
-hold repair. None of the changes above has been routed or signed off.
+Run 012 then showed the cause of the layout failures. The database had
+lost the router's patches, and once they were kept, routing, drc, lvs,
+parasitics and ``check_floorplan.py`` all passed. The guess above about
+missing global routes was wrong, because every net had guides and a wire.
+
+Not done: a fix for the ECO's second hold repair. The port-register delay
+and the new mesh have not been routed or signed off.

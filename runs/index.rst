@@ -155,3 +155,13 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - 1,684 open nets after the ECO; 22,380 V1.M2.EN.2 and 3 more rules
      - 11,393 (sign-off)
      - ``011_signoff_from_empty_build.rst``
+   * - 012
+     - d65c012
+     - run 011's ECO swaps applied to the database before extraction (by hand); ``signoff --only routing,drc,lvs,parasitics``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (routing, drc and lvs pass)
+     - 11,393 (run 011)
+     - ``012_eco_patches_kept.rst``

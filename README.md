@@ -20,20 +20,21 @@ and straps. The fakeram macros are empty black boxes in the GDS.
 ## Targets and results
 
 The figures come from run 011, `make signoff NUM_THREADS=12` from an empty
-build folder on commit ff4d444 (RTL of c2c9067). The first invocation, on
-f1e3fe1, stopped in the ECO's last round. ff4d444 changed only
-`flow/eco.tcl`, and a second invocation redid the ECO and every later stage.
-The verdict of `signoff run signoff/nantong_acq.toml` is SIGNOFF FAIL: 21
-checks pass, and routing, drc, lvs, parasitics, slack, clocks and
-electrical fail. Every failing item is listed in `signoff/pending`. The
-ECO's reroute left 1,684 nets open and wrote its database without the
-router's patches, so the layout checks that run 008 (no ECO) passed fail
-here. The head of `main` has two flow changes since (port registers in the
-clock tree, a denser M8 and M9 mesh) that no routed run has used yet.
+build folder on commit ff4d444 (RTL of c2c9067), and from run 012 for the
+routing and the layout checks. Run 011's first invocation, on f1e3fe1,
+stopped in the ECO's last round. ff4d444 changed only `flow/eco.tcl`, and a
+second invocation redid the ECO and every later stage. Its verdict was
+SIGNOFF FAIL with 21 checks passing. The ECO had written its database after
+the extraction, which drops the router's patches, so routing, drc, lvs and
+parasitics failed. Run 012 applied the fix of commit d65c012 by hand to run
+011's databases, and those four checks then passed. Every remaining miss
+is listed in `signoff/pending`. The head of `main` also has two flow
+changes (port registers in the clock tree, a denser M8 and M9 mesh) that no
+routed run has used yet, so `make signoff` has not run end to end on it.
 
 | Target | Requirement | Measured (run 011) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -46.9 ps, 6 of 19,198 endpoints (with 1,684 nets unrouted) | `signoff` slack | open (pending) |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -46.9 ps, 6 of 19,198 endpoints (run 011's database without patches) | `signoff` slack | open (pending) |
 | Hold and recovery | met at every corner, fakeram's 50 ps input hold | func: -37.5 ps at FF (25 endpoints); shift: -65.1 ps at SS; recovery -3.8 ps from `rst_n` | `signoff` slack | open (pending) |
 | Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | slew met; port skew 65.0 ps, 27 of 185 over | `signoff` clocks | slew met; port skew open (pending) |
 | Slew and port buffers | Liberty and SDC limits; a buffer at every port | 130 pins over 320 ps at SS, worst 0.433 ns; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
@@ -41,8 +42,8 @@ clock tree, a denser M8 and M9 mesh) that no routed run has used yet.
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
 | Placed instances | about 50,000 | 88,877 after the ECO (88,867 cells and 10 macros; taps, fill and decap left out); 81,007 in run 008 | `make block-report` | over the estimate, see run 001 |
 | Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um, 52.8% after the ECO; at 52% the routed area of run 008 gives 275.712 x 172.320 um, that of run 011 278.784 x 174.240 um | `make block-report`, `check_floorplan.py` | figure for the lock given (run 008) |
-| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | 1,684 open nets and 29,000 rule markers after the ECO's reroute, and ECO wires on M7 in the reserved bands; run 008 without the ECO had none | `signoff` routing, `check_floorplan.py` | open (pending) |
-| DRC, LVS | the kit's deck clean | V1.M2.EN.2 22,380 and 3 more rules; 1,684 opens; 12 wires missing from the GDS; run 008 passed both | `signoff` drc, lvs | open (pending) |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | run 012: routing passes; M7 reserved tracks empty; M8 and M9 power only (run 011 without patches: 1,684 open nets) | `signoff` routing, `check_floorplan.py`, `make m7-check` | met (run 012) |
+| DRC, LVS | the kit's deck clean | run 012: both pass, and parasitics too (run 011 without patches: V1.M2.EN.2 22,380 and 3 more rules, 1,684 opens) | `signoff` drc, lvs | met (run 012) |
 | SLVT share | at most 28% of cells | 18.3% (16,247 of 88,867) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) | `make block-report` | met |
 | Static IR drop | at most 2.4% | 1.53% VDD, 2.01% VSS fed over the straps under each pad; one point a bump 3.39% VDD, 3.10% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met as fed; one point a bump open (pending) |
@@ -60,8 +61,9 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
 model; mutants and coverage, both in CI; constraints by mode; the flow from
 synthesis to GDS and the views; `make signoff` run from an empty build
-folder to every check's verdict (run 011); the project's own scripts, each
-seen to fail on its bad inputs.
+folder to every check's verdict (run 011, commit ff4d444); routing, DRC,
+LVS and parasitics clean after the ECO (run 012); the project's own
+scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067, unchanged since: later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -73,15 +75,15 @@ whole number of M7 track triples, the routed area gives 275.712 x 172.320 um
 `die_area_um2`. Run 011 after its ECO has 11,393 um2 of cells.
 
 Open, each in `signoff/pending` with its figure:
-- The ECO's reroute (run 011): 1,684 nets open, the router's patches
-  dropped because the database is written after the extraction, and ECO
-  wires on M7 in the reserved bands. These fail routing, drc, lvs and
-  parasitics, which run 008 without the ECO passed. The ECO's second hold
-  repair, on the global-route estimate, also put hold buffers into setup
-  paths (setup -118.3 ps routed before the threshold swaps).
+- `make signoff` on the flow at the head: not yet run end to end (see
+  above).
+- The ECO's second hold repair runs on the global-route estimate after the
+  clock leaves are split. It read hold at -143.9 ps where the routed hold
+  was -33.0 ps, and its hold buffers in the peak unit's adder paths cost
+  setup (-118.3 ps routed before the threshold swaps, run 011).
 - Timing: setup -46.9 ps at SS, hold -37.5 ps at FF in mode func and
   -65.1 ps at SS in mode shift, recovery -3.8 ps from `rst_n` (run 011,
-  measured with the open nets above).
+  measured on its database without patches).
 - Port skew: 65.0 ps against 48.8 ps, 27 of 185 port registers over
   (run 011). The clock tree now delays early port registers (6 buffers,
   every port register within -16.0 to +28.3 ps of the mean on the placement
