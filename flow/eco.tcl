@@ -123,6 +123,25 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip
 lappend lines "sizing    [timing_line]"
 puts "eco: after sizing, [timing_line]"
 
+# Repair slew, capacitance and fanout on the extracted wires
+# Sign-off holds every pin to the library's 320 ps at ss; run 011 read 130 pins over it after routing, on
+# nets whose placement estimate had passed the routing stage's repair. The margin leaves room for the
+# reroute. A refusal of the tool (such as RSZ-0074 on a routed net) leaves the repairs made so far.
+proc slew_count {} {
+    if {[catch {sta::max_slew_violation_count} count]} {
+        return "not counted ($count)"
+    }
+    return $count
+}
+set slews_before [slew_count]
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "eco: the design repair stopped: $message"
+    lappend lines "design    stopped by the tool: $message"
+}
+set design_line "slew violations $slews_before before, [slew_count] after; [timing_line]"
+lappend lines "design    $design_line"
+puts "eco: design repair, $design_line"
+
 # Repair hold on the extracted wires
 # Here the setup figures that bound the hold buffers are the extracted ones. The margin covers the reroute,
 # which left -17.1 ps of a repair to 10 ps on run 008.
@@ -394,20 +413,30 @@ detailed_placement
 check_placement
 end_global_routes
 
-# Repair hold again on the global routes
+# Repair hold again on the extracted wires
 # The split clock leaves, the ring clock's delay and the port buffers have no extracted wires, so the hold
-# that they change is repaired once more on the global routes. At run 008's global route the estimate read
-# hold within 1 ps of the extracted figure; its setup read about 50 ps worse, which bounds this repair.
+# that they change is repaired once more. On run 011's database the global-route estimate of every net read
+# hold at -143.9 ps where the routed result was -33.0 ps, and setup at +110.8 ps where it was -118.3 ps: the
+# repair on that estimate put hold buffers into the peak unit's adder paths. The repair therefore runs on
+# the extraction of the routed wires, read over a placement estimate, so that only the nets that the ECO
+# made or changed are estimated. The global-route estimate is still reported beside it.
 estimate_parasitics -global_routing
-lappend lines "global    [timing_line]"
+lappend lines "global    [timing_line] (global-route estimate of every net)"
 puts "eco: at global route, [timing_line]"
+proc mixed_parasitics {} {
+    estimate_parasitics -placement
+    read_spef $::build/eco_before.spef
+}
+mixed_parasitics
+lappend lines "mixed     [timing_line] (extracted wires, estimates for new and changed nets)"
+puts "eco: on the extracted wires, [timing_line]"
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 end_global_routes
-estimate_parasitics -global_routing
-lappend lines "hold      [timing_line] (global routes)"
+mixed_parasitics
+lappend lines "hold      [timing_line] (extracted wires, estimates for new and changed nets)"
 puts "eco: after the second hold repair, [timing_line]"
 
 # Unlock the routed cells
