@@ -225,6 +225,10 @@ puts "eco: [llength $buffered] ports buffered: [join $buffered {, }]"
 # (run 008), against 60 ps. Every clock net whose sinks see more than 50 ps at any corner is split into
 # clusters of at most 24 um half-perimeter, each driven by a copy of its buffer at the cluster's centre
 # and fed from the same net, so that no sink gains a level.
+# Only leaf nets are split, whose sinks are registers, clock gates' latches excluded, or macros. On run
+# 011 a trunk net below a clock gate (13 buffers, 68 ps at ss) was split too: its 12 copies hung on the
+# gate's output, which then drove 54.6 fF with a 183 ps slew, and each copy took 138 ps, so the peak
+# unit's registers were clocked 50 ps late (extracted, before and after that ECO).
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -247,6 +251,7 @@ proc sta_pin {iterm} {
 }
 sta::worst_slack_cmd max
 set wide {}
+set trunks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -263,13 +268,23 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength $sinks] < 2} {
         continue
     }
+    set leaf 1
+    foreach iterm $sinks {
+        if {[regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+        }
+    }
     set worst 0.0
     foreach iterm $sinks {
         set slew [get_property [sta_pin $iterm] slew_max]
         set worst [expr {max($worst, $slew)}]
     }
     if {$worst > 50.0} {
-        lappend wide [list $net $driver $sinks $worst]
+        if {$leaf} {
+            lappend wide [list $net $driver $sinks $worst]
+        } else {
+            incr trunks
+        }
     }
 }
 set clones 0
@@ -310,8 +325,8 @@ foreach entry $wide {
         incr index
     }
 }
-lappend lines "clock     [llength $wide] leaves over 50 ps split, $clones buffers added"
-puts "eco: [llength $wide] clock leaves over 50 ps split, $clones buffers added"
+lappend lines "clock     [llength $wide] leaves over 50 ps split, $clones buffers added; $trunks trunk nets over 50 ps left"
+puts "eco: [llength $wide] clock leaves over 50 ps split, $clones buffers added; $trunks trunk nets over 50 ps left"
 
 # Arrival of the clock's rising edge at a pin: late at ss and early at ff, in ps
 proc arrivals {pin} {
