@@ -84,10 +84,14 @@ estimate_parasitics -global_routing
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
+# Buffer removal is left out: on the tree of commit b64fe40, repair_timing stopped at its first move with
+# GRT-0229 (an edge usage of 65535, an underflow in the incremental router), also with repair_design in an
+# incremental session of its own. Without removal the repair and the incremental route ran through, to
+# -75.5 ps on the global routes (run 011, with removal: -91.0 ps).
 if {$setup_before < 0} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
     detailed_placement
     check_placement
     set overflow [route_globally -end_incremental]
