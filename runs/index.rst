@@ -165,3 +165,13 @@ The stage's own 640-pixel ``place_small.png`` draws no cells at this die size.
      - 0 (routing, drc and lvs pass)
      - 11,393 (run 011)
      - ``012_eco_patches_kept.rst``
+   * - 013
+     - a9c222a
+     - ``make signoff`` end to end from an empty build; SIGNOFF OPEN, 25 checks pass
+     - -58.7
+     - -162.6
+     - -15.8 (func FF), -16.6 (shift FF)
+     - 0
+     - 0 (drc, lvs, routing pass)
+     - 11,192
+     - ``013_signoff_head.rst``

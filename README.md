@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Routed nantong_acq, run 011](doc/layout.png)
+![Routed nantong_acq, run 013](doc/layout.png)
 
-The picture is the GDS of run 011 after the ECO (277.056 x 173.160 um; M3
+The picture is the GDS of run 013 after the ECO (277.056 x 173.160 um; M3
 red, M4 blue, M5 green, M6 orange, M7 violet; drawn by
 `flow/layout_image.py` and reduced to 640 pixels). The logic fills the north
 band, and the south half holds the eight macros, crossed by M5 to M7 wires
@@ -19,40 +19,35 @@ and straps. The fakeram macros are empty black boxes in the GDS.
 
 ## Targets and results
 
-The figures come from run 011, `make signoff NUM_THREADS=12` from an empty
-build folder on commit ff4d444 (RTL of c2c9067), and from run 012 for the
-routing and the layout checks. Run 011's first invocation, on f1e3fe1,
-stopped in the ECO's last round. ff4d444 changed only `flow/eco.tcl`, and a
-second invocation redid the ECO and every later stage. Its verdict was
-SIGNOFF FAIL with 21 checks passing. The ECO had written its database after
-the extraction, which drops the router's patches, so routing, drc, lvs and
-parasitics failed. Run 012 applied the fix of commit d65c012 by hand to run
-011's databases, and those four checks then passed. Every remaining miss
-is listed in `signoff/pending`. The head of `main` also has two flow
-changes (port registers in the clock tree, a denser M8 and M9 mesh) that no
-routed run has used yet, so `make signoff` has not run end to end on it.
+The figures come from run 013: `make signoff NUM_THREADS=12
+SIGNOFF_FLAGS=--record`, run once from an empty build folder on commit
+a9c222a (RTL of c2c9067), from synthesis through every `signoff` check, the
+three power workloads, the one-point-a-bump IR run and the project's own
+checks. Its verdict is SIGNOFF OPEN: 25 checks pass, and slack, clocks and
+electrical stay open. Every remaining miss is listed in `signoff/pending`
+with its figure.
 
-| Target | Requirement | Measured (run 011) | Source | State |
+| Target | Requirement | Measured (run 013) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -46.9 ps, 6 of 19,198 endpoints (run 011's database without patches) | `signoff` slack | open (pending) |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func: -37.5 ps at FF (25 endpoints); shift: -65.1 ps at SS; recovery -3.8 ps from `rst_n` | `signoff` slack | open (pending) |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | slew met; port skew 65.0 ps, 27 of 185 over | `signoff` clocks | slew met; port skew open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 130 pins over 320 ps at SS, worst 0.433 ns; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -58.7 ps, 7 of 19,198 endpoints | `signoff` slack | open (pending) |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func: -15.8 ps at FF (17 endpoints), TT and SS met; shift: -16.6 ps at FF, -8.8 ps at TT, SS met; recovery -16.5 ps from `rst_n` | `signoff` slack | open (pending) |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | slew met; port skew 60.8 ps at SS (11 of 185 over), 63.9 and 66.2 ps at TT and FF (1 over) | `signoff` clocks | slew met; port skew open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 63 pins over 320 ps at SS, worst 0.442 ns; 6 at TT and FF; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.2 cycles at 2 lanes, so 3,264.2 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 88,877 after the ECO (88,867 cells and 10 macros; taps, fill and decap left out); 81,007 in run 008 | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um, 52.8% after the ECO; at 52% the routed area of run 008 gives 275.712 x 172.320 um, that of run 011 278.784 x 174.240 um | `make block-report`, `check_floorplan.py` | figure for the lock given (run 008) |
-| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | run 012: routing passes; M7 reserved tracks empty; M8 and M9 power only (run 011 without patches: 1,684 open nets) | `signoff` routing, `check_floorplan.py`, `make m7-check` | met (run 012) |
-| DRC, LVS | the kit's deck clean | run 012: both pass, and parasitics too (run 011 without patches: V1.M2.EN.2 22,380 and 3 more rules, 1,684 opens) | `signoff` drc, lvs | met (run 012) |
-| SLVT share | at most 28% of cells | 18.3% (16,247 of 88,867) | `make block-report` | met |
+| Placed instances | about 50,000 | 86,384 after the ECO (86,374 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization | 277.056 x 173.160 um, 52.3% after the ECO; at 52% the routed area of run 013 gives 277.632 x 173.520 um (run 008: 275.712 x 172.320 um) | `make block-report`, `check_floorplan.py` | figure for the lock given (run 008) |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` finds no metal on reserved M7 tracks and none on M8 and M9; `check_floorplan.py` finds one M7 shape of net15188 overlapping a reserved band | `signoff` routing, `make m7-check`, `check_floorplan.py` | signoff met; own band check open (pending) |
+| DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
+| SLVT share | at most 28% of cells | 18.6% (16,068 of 86,374) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,620 of 8,921) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.53% VDD, 2.01% VSS fed over the straps under each pad; one point a bump 3.39% VDD, 3.10% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met as fed; one point a bump open (pending) |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 2.72 mW, capture 2.71 mW, workload 29.59 mW (9.2% and 9.2%); macros 65.8 to 66.0 mW | `signoff --only power` per workload, `make power-ratios` | met |
+| Static IR drop | at most 2.4% | 1.08% VDD, 1.30% VSS fed over the straps under each pad; one point a bump 2.04% VDD, 2.06% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 2.70 mW, capture 2.70 mW, workload 29.37 mW (9.2% and 9.2%); macros 65.8 to 66.0 mW | `signoff --only power` per workload, `make power-ratios` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
 | Control outputs after reset | never unknown | known after reset | `make four-state` on the synthesized netlist | met on the synthesized netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
-| Logic | final netlist equals the synthesized one and the RTL | equiv and rtl pass (rtl: 420 of 29,458 points on random runs); gatesim 22 of 22 | `signoff` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff` mutants | met |
+| Logic | final netlist equals the synthesized one and the RTL | equiv, rtl and gatesim (22 of 22) pass | `signoff` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30 (28) and 90.0% of 20 in control (18) killed | `signoff` mutants | met |
 | Coverage | 90% of lines and branches | met (3 of 3 items) | `signoff` coverage | met |
 
 ## Status
@@ -60,10 +55,10 @@ routed run has used yet, so `make signoff` has not run end to end on it.
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
 model; mutants and coverage, both in CI; constraints by mode; the flow from
-synthesis to GDS and the views; `make signoff` run from an empty build
-folder to every check's verdict (run 011, commit ff4d444); routing, DRC,
-LVS and parasitics clean after the ECO (run 012); the project's own
-scripts, each seen to fail on its bad inputs.
+synthesis to GDS and the views; `make signoff` run end to end in one
+invocation from an empty build folder to every check's verdict (run 013,
+commit a9c222a); routing, DRC, LVS, parasitics and IR (with one point a bump
+too) clean; the project's own scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067, unchanged since: later
 RTL changes need a reason from a report, a review or a failing test. The
@@ -72,31 +67,24 @@ routed block of run 008 has 10,845.8 um2 of standard cells (signoff's
 (47,975 um2, 1,443 M7 track triples wide), to 51.6%. At 52% and 1.6:1 with a
 whole number of M7 track triples, the routed area gives 275.712 x 172.320 um
 (47,510.7 um2, 1,436 triples): that is the outline figure for a goal on
-`die_area_um2`. Run 011 after its ECO has 11,393 um2 of cells.
+`die_area_um2`. Run 013 after its ECO has 11,192.2 um2 of cells, for which
+the same rule gives 277.632 x 173.520 um (1,446 triples).
 
-Open, each in `signoff/pending` with its figure:
-- `make signoff` on the flow at the head: not yet run end to end (see
-  above).
-- The ECO's second hold repair runs on the global-route estimate after the
-  clock leaves are split. It read hold at -143.9 ps where the routed hold
-  was -33.0 ps, and its hold buffers in the peak unit's adder paths cost
-  setup (-118.3 ps routed before the threshold swaps, run 011).
-- Timing: setup -46.9 ps at SS, hold -37.5 ps at FF in mode func and
-  -65.1 ps at SS in mode shift, recovery -3.8 ps from `rst_n` (run 011,
-  measured on its database without patches).
-- Port skew: 65.0 ps against 48.8 ps, 27 of 185 port registers over
-  (run 011). The clock tree now delays early port registers (6 buffers,
-  every port register within -16.0 to +28.3 ps of the mean on the placement
-  estimate); not routed or signed off.
-- Signal slew: 130 pins over 320 ps at SS, worst 0.433 ns (run 011); not
-  traced.
-- IR drop with one point a bump: 3.39% VDD and 3.10% VSS (run 011), against
-  2.4%. Fed under each pad the drop is 1.53% and 2.01%, the signed-off
-  figures. The grid now has 1.9 um M8 and M9 straps every 3 um, for which the
-  floorplan estimate with one point a bump is 2.02% and 1.60%; not routed
-  or signed off.
+Open, each in `signoff/pending` with its figure (run 013):
+- Setup -58.7 ps at SS: `u_sequencer/spec_owner[1]_reg` (clocked at 434 ps)
+  to `u_spectrum_0/port_wdata[19]_reg` (clocked at 305 ps), through five
+  levels of fanout buffers. The ECO's full reroute costs about 50 ps of the
+  -8.7 ps it reaches before routing.
+- Hold -15.8 ps at FF in mode func (fakeram write-data inputs), -16.6 ps at
+  FF and -8.8 ps at TT in mode shift (ring registers into core registers in
+  `u_ring`); recovery -16.5 ps from `rst_n`.
+- Port skew 60.8 to 66.2 ps against 48.8 ps (11 of 185 port registers over
+  at SS, 1 at TT and FF).
+- Signal slew: 63 pins over 320 ps at SS, 6 at TT and FF.
+- `check_floorplan.py` finds one M7 shape of net15188 overlapping a reserved
+  band, where `check_m7.py` finds none by track; not traced.
 
-The figures in this file come from run 011 unless a row names another run.
+The figures in this file come from run 013 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -108,7 +96,7 @@ Known weaknesses, listed and not yet fixed:
   case analysis, and no testbench assertion backs it.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 81,007 instances routed against the plan's estimate of about
+- The block is 86,384 instances routed (run 013) against the plan's estimate of about
   50,000 (run 001 gives the split by unit).
 - The clock tree has about 200 ps of skew at SS between branches. Grouping the
   chains halved the hold buffers it caused, but the ungated registers and the
@@ -125,6 +113,13 @@ Known weaknesses, listed and not yet fixed:
   read the twiddle package's unpacked-array constants, and there `scan_out`
   is tied low. On the stitched netlist `scan_out` follows the chain tails,
   which have no reset, and the interface calls it undefined in function.
+- `check_m7.py` and `check_floorplan.py` disagree on run 013's final
+  database: the floorplan check finds an M7 shape of net15188 overlapping a
+  reserved band, the track check finds no metal on a reserved track. One of
+  the two misses or miscounts that shape; which one was not traced.
+- The ECO routes every signal net again after its repairs, which cost about
+  50 ps of setup in run 013 (-8.7 ps before, -58.7 ps after), and its last
+  round can only swap thresholds.
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
 - The routing stage's own timing report (`route_report.txt`) reads the
