@@ -182,8 +182,12 @@ M8 and M9 straps of commit 84c22cd.
 
 One own check fails: ``check_floorplan.py`` finds M7 metal of net15188 at
 143.76 um inside a reserved band, where ``check_m7.py`` (by track) finds
-none. The two checks measure differently (the floorplan check takes any
-shape whose extent overlaps a band); the shape itself was not traced. The
+none. A scratch probe with the floorplan check's own shape reader shows that
+the finding is a router patch on the net's M7 wire at x = 143.888 um, which
+the check widens to two pitches either side (143.760 to 144.016 um), since
+the Python binding gives no patch offsets. ``check_m7.py`` reads the patch's
+rectangle and finds no metal on a reserved track. Whether the real patch
+reaches the band was not measured. The
 floorplan check's bad-input cases that start from the final database (clean,
 m7_power_in_band) fail with it. This stands in ``signoff/pending`` as an own
 row.

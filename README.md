@@ -81,8 +81,11 @@ Open, each in `signoff/pending` with its figure (run 013):
 - Port skew 60.8 to 66.2 ps against 48.8 ps (11 of 185 port registers over
   at SS, 1 at TT and FF).
 - Signal slew: 63 pins over 320 ps at SS, 6 at TT and FF.
-- `check_floorplan.py` finds one M7 shape of net15188 overlapping a reserved
-  band, where `check_m7.py` finds none by track; not traced.
+- `check_floorplan.py` finds M7 metal of net15188 in a reserved band: a
+  router patch at x = 143.888 um, which the check widens to two pitches
+  either side because the Python binding gives no patch offsets.
+  `check_m7.py`, which reads the patch's rectangle, finds none. Whether the
+  real patch reaches the band was not measured.
 
 The figures in this file come from run 013 unless a row names another run.
 
@@ -113,10 +116,10 @@ Known weaknesses, listed and not yet fixed:
   read the twiddle package's unpacked-array constants, and there `scan_out`
   is tied low. On the stitched netlist `scan_out` follows the chain tails,
   which have no reset, and the interface calls it undefined in function.
-- `check_m7.py` and `check_floorplan.py` disagree on run 013's final
-  database: the floorplan check finds an M7 shape of net15188 overlapping a
-  reserved band, the track check finds no metal on a reserved track. One of
-  the two misses or miscounts that shape; which one was not traced.
+- `check_floorplan.py` bounds a router patch by two pitches either side of
+  its point, since the Python binding gives no patch offsets. On run 013 that
+  bound put a patch of net15188 (wire at x = 143.888 um) into a reserved M7
+  band, where `check_m7.py`, which reads the rectangle, finds none.
 - The ECO routes every signal net again after its repairs, which cost about
   50 ps of setup in run 013 (-8.7 ps before, -58.7 ps after), and its last
   round can only swap thresholds.
