@@ -482,19 +482,33 @@ foreach inst $locked {
 }
 
 # Remove the wires of the changed nets
+# The global router's incremental end already removes the wires of the nets that it routed again (run 015
+# counted none left here), so the count is taken over every net whose pins changed, and any wire that is
+# still on such a net is removed.
 set changed 0
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
         incr changed
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
 }
 global_connect
-puts "eco: wires of $changed changed nets removed"
+puts "eco: $changed nets with changed pins ($destroyed wires removed here); $unrouted nets without wires to route"
+lappend lines "changed   $changed nets with changed pins; $unrouted nets without wires before the detailed route"
 
 # Route the changed nets in detail
 # The other wires stand. Should the router stop (DRT-1231, a pin without an access point, has stopped an
