@@ -438,8 +438,9 @@ a hold time of 253.6 ps and a setup time of -143.7 ps at the ``clk`` pin
 The block was timed with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV
 on cells and wires, and 10% either way on the fakeram macros, whose Liberty
 is typical only. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis. The assertion of ``rst_n`` is bounded to one core period and
-has no hold check. The port registers are meant to lie within 48.8 ps (5% of
+case analysis. The assertion of ``rst_n`` is bounded to two core periods
+(the reason is in the specification, Clocks, resets and modes) and has no
+hold check. The port registers are meant to lie within 48.8 ps (5% of
 the period) of their mean, but run 013 has them within 60.8 ps at SS (11 of
 185 over) and 66.2 ps at FF (1 over). That skew is open.
 
@@ -918,8 +919,10 @@ The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
 the recovery check at the reset synchronizer instead, and that arc lets
 ``rst_n`` arrive later than flat timing does. Keep ``rst_n`` within its
-488 ps budget with a constraint of your own. At SS, flat timing allows one
-core period less the block's own 87 ps.
+488 ps budget with a constraint of your own. Since the change to a bound
+of two core periods (after run 015), flat timing allows two core periods
+less the block's own delay; the table below is from run 013, with the bound
+of one period.
 
 .. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 013
    :header-rows: 1

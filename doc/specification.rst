@@ -442,6 +442,13 @@ reset. The synchronizer's output also gates ``smp_ready``, ``code_ready`` and
 ``rst_n`` falls and no handshake completes on the edges that reset the logic
 behind it.
 
+``rst_n`` takes the port table's 488 ps after the clock edge, and its paths
+into both synchronizers are bounded to two core periods. The release passes
+two synchronizer stages, so a release that reaches them a cycle late ends
+the reset a cycle late and breaks nothing; one period would leave under
+10 ps for the input buffer and the wire once the clock's mean arrival at the
+registers (about 480 ps at SS) is counted, as the port budgets are.
+
 A reset of the core alone ends any snapshot, satellite or report in
 progress: the samples, the spectrum and the search are lost, and the host
 must send the snapshot again. The core's configuration returns to its reset
