@@ -89,18 +89,24 @@ puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps 
 # incremental session of its own. Without removal the repair and the incremental route ran through, to
 # -75.5 ps on the global routes (run 011, with removal: -91.0 ps).
 # Slew is repaired on the global routes with a margin in any case, so that the ECO has little to do.
-global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
-if {$setup_before < 0} {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# The repair runs twice. On run 015's database the first round reached -13.9 ps on its own estimate, but
+# after legalization and the incremental route of its changed nets the global routes read -106.1 ps and
+# 79 slew violations. A second round on those routes reached -15.6 ps and 3 slew violations, and
+# -18.4 ps after its own legalization and incremental route (a scratch run on run 015's route_grt.odb).
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
+        repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    }
+    detailed_placement
+    check_placement
+    set overflow [route_globally -end_incremental]
+    estimate_parasitics -global_routing
+    puts [format "route: after repair round %d, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff, %d slew violations" \
+        $round [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
+        [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}] [sta::max_slew_violation_count]]
 }
-detailed_placement
-check_placement
-set overflow [route_globally -end_incremental]
-estimate_parasitics -global_routing
-puts [format "route: after repair, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff, %d slew violations" \
-    [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
-    [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}] [sta::max_slew_violation_count]]
 
 # Keep the global routes, so that the detailed router can be started again without them
 write_db $build/route_grt.odb
