@@ -196,15 +196,15 @@ Changes after RTL freeze
 ------------------------
 
 The RTL was frozen at commit c2c9067. Each later change rests on a report of
-run 013, ``make signoff`` on commit a9c222a, and is listed here with that
-reason. Synthesis figures come from ``make synth``.
+run 013, ``make signoff`` on commit a9c222a (RC-1 to RC-3), or of run 015
+(RC-4), and is listed here with that reason. Synthesis figures come from ``make synth``.
 
 .. list-table::
    :header-rows: 1
    :widths: 6 34 34 26
 
    * - ID
-     - Reason in run 013
+     - Reason
      - Change
      - Covered by
    * - RC-1
@@ -248,6 +248,27 @@ reason. Synthesis figures come from ``make synth``.
      - Testbench runs with the assertions; ``signoff`` rtl against the
        netlist after global placement, which finds a partner for every
        register
+
+   * - RC-4
+     - Run 015 (``make signoff`` on commit 0fa2d2f, ECO=0): setup
+       in mode func at SS misses by 104.5 ps from ``u_fft/pk_data[29]_reg``
+       to ``u_peak/s1_carry[113]_reg``. The engine's one write-data register
+       feeds the eight work and spectrum banks along the macro row and the
+       peak unit's squares above the engine; the path crosses three wire
+       buffers (325 ps) before 520 ps of square and carry-save logic, and 46
+       of the 51 worst paths at global route end in the peak unit's first
+       stage. In run 016's flow on the RTL before this change, the global
+       routes read -281.9 ps before repair.
+     - The peak unit registers the point word, its valid, word, hypothesis
+       and exponent in a stage 0 of its own and squares them a cycle later.
+       The drain also waits for stage 0. The unit's latency grows by one
+       cycle. Synthesis: +150 flip-flops and one clock gate in the peak
+       unit, 364 cells fewer in all, the same area.
+     - Testbench runs, coverage and mutants; ``signoff`` equiv and rtl
+       against the netlist after global placement; global route of a
+       scratch flow through the tree stage on this RTL, which read -53.3 ps
+       before repair (worst path in the crossbar and lanes, none in the peak
+       unit) and -9.4 ps after the route stage's two repair rounds
 
 The synthesis figures below are from ``synth_cells.txt`` of run 013 and of
 ``make synth`` on these changes. RC-3 changes no flip-flop count, because

@@ -185,6 +185,11 @@ module acq_peak (
     return {number, rank, present ? fields : 54'd0};
   endfunction
 
+  logic              s0_valid;
+  logic [127:0]      s0_data;
+  logic [8:0]        s0_word;
+  logic [6:0]        s0_hypothesis;
+  logic [4:0]        s0_exponent;
   logic              s1_valid;
   logic [8:0]        s1_word;
   logic [6:0]        s1_hypothesis;
@@ -225,23 +230,45 @@ module acq_peak (
   logic              last_beat;
   logic              load;
 
-  // Stage 1: compress the partial products of I^2 + Q^2
+  // Stage 0: take the point word into the unit
+  // The engine's write-data register also feeds the eight work and spectrum banks along the macro row, so
+  // it sits far from this unit. In run 015 bit 29 crossed three wire buffers (325 ps at ss) ahead of the
+  // squares, and that path missed setup by 104.5 ps. This stage gives the long wire a cycle of its own
+  // and the squares the next; it adds one cycle to the unit's latency, which the drain waits out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s0_valid <= 1'b0;
     end else begin
-      s1_valid <= pk_valid;
+      s0_valid <= pk_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pk_valid) begin
-      s1_word <= pk_word;
-      s1_hypothesis <= pk_hypothesis;
-      s1_exponent <= pk_exponent;
+      s0_data <= pk_data;
+      s0_word <= pk_word;
+      s0_hypothesis <= pk_hypothesis;
+      s0_exponent <= pk_exponent;
+    end
+  end
+
+  // Stage 1: compress the partial products of I^2 + Q^2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      s1_word <= s0_word;
+      s1_hypothesis <= s0_hypothesis;
+      s1_exponent <= s0_exponent;
       for (int m = 0; m < POINTS; m++) begin
-        {s1_carry[m], s1_sum[m]} <= carry_save({square_rows(pk_data[32 * m + 16 +: 16]),
-                                                square_rows(pk_data[32 * m +: 16])});
+        {s1_carry[m], s1_sum[m]} <= carry_save({square_rows(s0_data[32 * m + 16 +: 16]),
+                                                square_rows(s0_data[32 * m +: 16])});
       end
     end
   end
@@ -387,7 +414,7 @@ module acq_peak (
   end
 
   // Sequence drain, merge and report
-  assign pipeline_busy = pk_valid || s1_valid || s2_valid || s3_valid || (|candidate_valid);
+  assign pipeline_busy = pk_valid || s0_valid || s1_valid || s2_valid || s3_valid || (|candidate_valid);
   assign take = res_valid && res_ready;
   assign last_beat = res_rank == 2'(RANKS - 1);
   assign load = state == PEAK_REPORT && (!res_valid || (take && !last_beat));

@@ -127,7 +127,14 @@ Known weaknesses, listed and not yet fixed:
   use. Mutant 105 lets `lane_phase` follow the hypothesis register before the
   first start, when the lanes ignore it. On the RTL after RC-1 to RC-3 the
   draw holds no mutant on `lane_phase`, and the other three survive as
-  mutants 6, 22 and 100.
+  mutants 6, 22 and 100. With the peak unit's input stage (RC-4) a fourth
+  survives, mutant 27, which drops `s2_valid` from the peak unit's
+  `pipeline_busy`. The engine sends a pass's peak words on every cycle from
+  the first to the last, so whenever the last word is in stage 2 the word
+  before it is in stage 3 and keeps the drain waiting; only a lone word in
+  stage 2 would show the mutant, and no block-level input makes one. This
+  rests on reading `acq_fft_control` (its read counter runs without a gap to
+  the pass's last word); no unit-level test of the peak unit exists to kill it.
 - The four-state run uses the final netlist, where the twiddle constants are
   gates. There `scan_out` follows the chain tails, which have no reset, and
   the interface calls it undefined in function, so the run prints it without
