@@ -198,3 +198,13 @@ colours flat.
      - 0 (drc, lvs, routing pass)
      - 10,991
      - ``015_tree_on_new_rtl.rst``
+   * - 016
+     - fd78cdb
+     - ``make signoff`` with two repair rounds on the global routes (stages up to scan from run 015); stopped in the ECO's detailed route, no sign-off verdict; setup met after routing, hold -139.6 ps from bank branches that arrive late once routed
+     - +3.5 (route.spef)
+     - 0
+     - -139.6 (FF, route.spef)
+     - 0
+     - 0 after the route stage; ECO route not finished
+     - n/a
+     - ``016_two_round_route_repair.rst``

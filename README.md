@@ -32,6 +32,18 @@ clock slew that the ECO repairs. Every miss is listed in `signoff/pending`
 with its figure. Run 013 (commit a9c222a, with the ECO) is the last run with
 the ECO's repairs, and its figures stand beside run 015's in the run record.
 
+Since run 015, main carries four changes that no sign-off run has judged yet:
+the route stage repairs on the global routes in two rounds, `rst_n` is
+bounded to two core periods (reason in `constraints/func.sdc`), the ECO
+counts the nets it routes again, and the peak unit registers its input in a
+stage of its own (RC-4 in `doc/design_review.rst`). Run 016 (commit fd78cdb,
+RTL of run 015) tried the first three and was stopped in its ECO's detailed
+route without a verdict: its routed block met setup at SS (+3.5 ps on the
+route stage's extraction, against -104.5 ps in run 015) but missed hold by
+139.6 ps at FF, because the bank branches along the macro row arrive up to
+140 ps later once routed than on the tree's estimate (`runs/016_two_round_route_repair.rst`).
+The table below is still run 015's.
+
 | Target | Requirement | Measured (run 015) | Source | State |
 |---|---|---|---|---|
 | Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -104.5 ps, 96 of 19,219 endpoints (no ECO; run 013 with the ECO: -58.7 ps) | `signoff` slack | open (pending) |
@@ -141,7 +153,10 @@ Known weaknesses, listed and not yet fixed:
   judging it.
 - The ECO now keeps the wires of the nets that it did not change, but its
   detailed route still went over the whole block at the pace of a full route
-  in run 015, and its last round can only swap thresholds. In run 013 the
+  in run 015, and its last round can only swap thresholds. Run 016 shows
+  why: its hold repair changed the pins of 11,148 nets, whose wires the
+  global router's incremental end removes, so the detailed route had about a
+  seventh of the block to route (passes of 36.9, 33.6 and 17.0 minutes). In run 013 the
   full reroute cost about 50 ps of setup (-8.7 ps before, -58.7 ps after).
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
