@@ -10,8 +10,8 @@ repair in two rounds and the reset bound of two core periods in
 ``constraints/func.sdc``. The flow stages read ``constraints/flow.sdc``, which
 neither commit changed. The RTL is that of run 015 (before RC-4).
 
-The ECO was still in its detailed route (third pass, 1,388 violations left
-after the second) when the session had to land, so the run has no ``finish``,
+The ECO was still in its detailed route (fourth pass, 1,388 violations left
+after the third) when the session had to land, and was stopped, so the run has no ``finish``,
 views or ``signoff`` verdict. Everything below is from the stage logs and from
 scratch sessions on its databases with 2 or 3 threads.
 
@@ -151,7 +151,7 @@ What was not done
 
 No ``signoff`` check ran on this run, and no figure in the README comes from
 it. The recovery bound of two periods has not yet been judged by a ``signoff``
-run. The ECO's route was left running when the session landed.
+run. The ECO was stopped in the fourth pass of its detailed route to land the session.
 
 Picture
 -------
