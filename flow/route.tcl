@@ -77,9 +77,12 @@ proc route_globally {args} {
 pin_access
 set overflow [route_globally]
 
-# Repair slew, and setup if needed, on the global routes
-# Hold is left to the ECO on extracted parasitics. Here every hold buffer routes its nets again, which
-# took over half an hour for 859 endpoints at this size.
+# Repair slew, setup and hold on the global routes
+# Hold is repaired here as well, before the detailed route. In run 016 hold was left to the ECO: the
+# routed block read -139.6 ps at ff, the ECO's hold repair changed 11,148 nets, and their detailed route
+# had not converged after four passes of over half an hour each. Buffers added here are routed with
+# everything else in the one detailed route. The global routes read hold worse than the extraction did
+# in run 016 (-206.5 against -139.6 ps at ff), so no margin is added here; the ECO repairs what is left.
 estimate_parasitics -global_routing
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
@@ -98,6 +101,13 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design -slew_margin 15 -cap_margin 15
     if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    }
+    if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0} {
+        repair_timing -hold -hold_margin 0 -repair_tns 100
+        # Recover setup after the hold buffers; no buffer is removed, so the hold repair stands
+        if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
+            repair_timing -setup -repair_tns 100 -skip_buffer_removal
+        }
     }
     detailed_placement
     check_placement
