@@ -121,7 +121,8 @@ foreach unit $units {
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/flow.sdc"}]
 # Extract the routed wires, or estimate them before routing
-# CLOCK_SPEF reads a routed database's own extraction, and CLOCK_LAYER sets the layer of the estimate.
+# CLOCK_SPEF reads a routed database's own extraction, CLOCK_GLOBAL_ROUTE routes globally first, and
+# CLOCK_LAYER sets the layer of the estimate.
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "parasitics of $::env(CLOCK_SPEF)"
@@ -133,6 +134,22 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     write_spef $spef
     read_spef $spef
     set parasitics "extracted parasitics"
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+    # Route globally as flow/route.tcl does, so that a tree can be judged before detailed routing
+    set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.25
+    pin_access
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set parasitics "parasitics of the global routes"
+    puts [format "clock_report: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+        [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
+        [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
 } else {
     source $platform/setRC.tcl
     set layer [expr {[info exists ::env(CLOCK_LAYER)] ? $::env(CLOCK_LAYER) : "M5"}]
