@@ -208,3 +208,13 @@ colours flat.
      - 0 after the route stage; ECO route not finished
      - n/a
      - ``016_two_round_route_repair.rst``
+   * - 017
+     - 131cd36
+     - ``make signoff`` with hold also repaired on the global routes (RTL with RC-4); ECO killed for memory, then signed off with ``ECO=0``: SIGNOFF FAIL, 24 checks pass, setup and recovery met, hold, clock slew and signal slew open; tree trials at global route
+     - +6.6
+     - 0
+     - -19.9 (FF)
+     - 0
+     - 0 (drc passes)
+     - 11,176
+     - ``017_hold_on_global_routes.rst``

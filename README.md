@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placement by unit of run 015](doc/layout.png)
+![Placement by unit of run 017](doc/layout.png)
 
-The picture is run 015's final database (277.056 x 173.160 um): the standard
+The picture is run 017's final database (277.056 x 173.160 um): the standard
 cells coloured by unit, the ten fakeram macros by name, and the reserved M7
 bands hatched, without the power grid (`flow/unit_image.py`, `make
 unit-image`, reduced to 64 colours). The logic fills the north half, and the
@@ -20,58 +20,49 @@ wrappers between them.
 
 ## Targets and results
 
-The block is not signed off. The figures come from run 015: `make signoff
-NUM_THREADS=12 SIGNOFF_FLAGS=--record` from an empty build folder on commit
-0fa2d2f, the RTL after RC-1 to RC-3 and the balanced clock tree. Its ECO was
-stopped in its detailed route, which would not have ended within the session,
-and the same command then ran on with `ECO=0`, so that every `signoff` check,
-the three power workloads, the one-point-a-bump IR run and the project's own
-checks judged the routed database without the ECO. Its verdict is SIGNOFF
-FAIL: 24 checks pass, slack and electrical are open, and clocks fails on the
-clock slew that the ECO repairs. Every miss is listed in `signoff/pending`
-with its figure. Run 013 (commit a9c222a, with the ECO) is the last run with
-the ECO's repairs, and its figures stand beside run 015's in the run record.
+The block is not signed off. The figures come from run 017: `make signoff
+NUM_THREADS=12 SIGNOFF_FLAGS=--record` on commit 131cd36 (the RTL with RC-4,
+the reset bound of two core periods, and the route stage's repair of setup,
+slew and hold in two rounds on the global routes). Its ECO was killed by the
+kernel for memory in its detailed route, because a second clone had been
+started beside it, and that clone, on the same commit with every stage up to
+the route reused by its stamps, ran the same command with `ECO=0`, so that
+every `signoff` check, the three power workloads, the one-point-a-bump IR run
+and the project's own checks judged the routed database without the ECO.
+Its verdict is SIGNOFF FAIL: 24 checks pass, slack fails on hold alone
+(setup and recovery are met at every corner), and clocks and electrical are
+open on slew. Every miss is listed in `signoff/pending` with its figure
+(`runs/017_hold_on_global_routes.rst`). Since run 017, main adds only the
+clock report's global-route mode and the records.
 
-Since run 015, main carries four changes that no sign-off run has judged yet:
-the route stage repairs on the global routes in two rounds, `rst_n` is
-bounded to two core periods (reason in `constraints/func.sdc`), the ECO
-counts the nets it routes again, and the peak unit registers its input in a
-stage of its own (RC-4 in `doc/design_review.rst`). Run 016 (commit fd78cdb,
-RTL of run 015) tried the first three and was stopped in its ECO's detailed
-route without a verdict: its routed block met setup at SS (+3.5 ps on the
-route stage's extraction, against -104.5 ps in run 015) but missed hold by
-139.6 ps at FF, because the bank branches along the macro row arrive up to
-140 ps later once routed than on the tree's estimate (`runs/016_two_round_route_repair.rst`).
-The table below is still run 015's.
-
-| Target | Requirement | Measured (run 015) | Source | State |
+| Target | Requirement | Measured (run 017) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS -104.5 ps, 96 of 19,219 endpoints (no ECO; run 013 with the ECO: -58.7 ps) | `signoff` slack | open (pending) |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -44.7 ps at FF, -36.2 ps at TT, -25.4 ps at SS (no ECO, which repairs hold; run 013: -15.8 ps at FF); recovery -50.2 ps from `rst_n` | `signoff` slack | open (pending) |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew met at every corner; clock slew 141.7 ps at TT, 236 of 8,937 pins (no ECO, whose leaf split repaired it in run 013) | `signoff` clocks | port skew met; slew open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 50 pins over 320 ps at SS, worst 0.460 ns; 8 at TT and FF; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
-| Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.2 cycles at 2 lanes, so 3,264.2 | `signoff` goals | met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +6.6 ps, met at every corner (no ECO) | `signoff` slack | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -19.9 ps at FF (115 and 120 endpoints), -5.1 ps at TT, -7.1 ps at SS (no ECO; the killed ECO's repairs had reached +4.2 ps at FF before its route); recovery met | `signoff` slack | hold open (pending); recovery met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew met at every corner; clock slew 173.7 ps at TT, 197 of 9,087 pins (no ECO, whose leaf split repairs it) | `signoff` clocks | port skew met; slew open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 8 pins over 320 ps at SS, worst 0.415 ns on a clock trunk buffer's input; 4 at TT and FF; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
+| Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 82,346 without the ECO (82,336 cells and 10 macros; taps, fill and decap left out; run 013 after its ECO: 86,384) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 51.9% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | 84,136 without the ECO (84,126 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.3% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
 | Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 19.4% (15,996 of 82,336) | `make block-report` | met |
-| Gated flip-flops | at least 92% | 96.6% (8,624 of 8,931) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.18% VDD, 1.21% VSS fed over the straps under each pad; one point a bump 2.11% VDD, 2.01% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
+| SLVT share | at most 28% of cells | 18.0% (15,145 of 84,126) | `make block-report` | met |
+| Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
+| Static IR drop | at most 2.4% | 1.13% VDD, 1.31% VSS fed under each pad; one point a bump 2.06% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
 | Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.48 mW, capture 3.48 mW, workload 31.73 mW (11.0% and 11.0%); macros 28.8 to 29.0 mW by Liberty, 7.96 mW at the requirements' figures scaled by the workload's access rates (`doc/power_table.rst`) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
 | Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 015's final netlist, `scan_en` low | met on the final netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (22 of 22) pass on the routed netlist | `signoff` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass; survivors 6, 22 and 100 | `signoff` mutants | met |
+| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass; survivors 6, 22, 27 and 100 | `signoff` mutants | met |
 | Coverage | 90% of lines and branches | met (3 of 3 items) | `signoff` coverage | met |
 
 The exit criterion, peak reports of the final netlist equal to the reference
 model on the sustained search, is `signoff`'s gatesim item: it runs every
 bench run, `+test=workload` among them, on the final netlist of
 `final.odb` (routed, scan stitched, `scan_en` held low), and passed 22 of 22
-in run 015.
+in run 017.
 
 ## Status
 
@@ -89,23 +80,22 @@ RC-1 to RC-3 in the design review, rest on run 013's reports and were routed
 in run 015. The outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7
 track triples wide), is the frozen one.
 
-Open, each in `signoff/pending` with its figure (run 015):
-- Setup -104.5 ps at SS, 96 endpoints, in the peak unit's first adder stage
-  (`u_fft/pk_data` into `u_peak/s1_sum` and `s1_carry`). The unit is spread
-  along the north band; on the routed database its nets of 40 to 80 um carry
-  11% more capacitance and 25% more wire delay than the placement estimate,
-  and its registers are clocked 50 to 60 ps earlier than estimated
-  (`runs/015_tree_on_new_rtl.rst`). `flow/wire_rc.tcl` now scales the
-  estimate before routing; it has not been through a routed run.
-- Hold -44.7 ps at FF and recovery -50.2 ps, without the ECO, which repairs
-  hold (its repairs reached -12.5 ps before its route was stopped).
-- Clock slew 141.7 ps at TT on 236 pins, without the ECO's leaf split.
-- Signal slew: 50 pins over 320 ps at SS, 8 at TT and FF.
-- The ECO's incremental detailed route went over the whole block at the pace
-  of a full route (20% of its first pass in 12 minutes), and was not measured
-  to its end.
+Open, each in `signoff/pending` with its figure (run 017, without the ECO):
+- Hold -19.9 ps at FF (115 endpoints), -5.1 ps at TT and -7.1 ps at SS. The
+  route stage now repairs hold on the global routes (-1.7 ps there), and the
+  extraction read -20.5 ps against -139.6 ps in run 016. The worst paths end
+  on three bank gates at the east end of the macro row, which hang on one
+  clock trunk net along the row and arrive 55 to 59 ps later routed than on
+  the tree's estimate. The ECO's repairs reached +4.2 ps before its route.
+- Clock slew 173.7 ps at TT on 197 pins, without the ECO's leaf split.
+- Signal slew: 8 pins over 320 ps at SS, on that same clock trunk; 4 at TT
+  and FF.
+- The ECO still routes about 9,000 nets again (its setup sizing to a 15 ps
+  margin and the tie cells it takes out and puts back), and its detailed
+  route needs about as much memory as the route stage's (36 GB at 12
+  threads).
 
-The figures in this file come from run 015 unless a row names another run.
+The figures in this file come from run 017 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -124,13 +114,16 @@ Known weaknesses, listed and not yet fixed:
   paths unbounded.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 82,346 instances routed (run 015) against the plan's
+- The block is 84,136 instances routed (run 017) against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
-- The clock tree is balanced on the placement estimate (111.8 ps of skew at
-  SS there, 110.5 ps of it in the peak unit's branch), but routed it has
-  124.5 ps, and the gated branches arrive 32 to 43 ps before the ungated
-  registers. The peak unit's branch spans most of the north band.
-- Three mutants survive in run 015 (6, 22 and 100), and four in run 013, and reasoning and a simulation of the
+- The clock tree is balanced on the placement estimate (91.4 ps of skew at
+  SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
+  the macro row, where the macros obstruct M1 to M4 and M6 is the only
+  horizontal clock layer above them, are routed with detours. On the global
+  routes a capacity cut of 10% on M4 to M7, instead of 25%, took setup from
+  -52.1 to -27.7 ps and hold from -48.3 to -19.5 ps before repair; it has not
+  been through a detailed route (`runs/017_hold_on_global_routes.rst`).
+- Four mutants survive in run 017 (6, 22, 27 and 100), three in run 015 (6, 22 and 100), and four in run 013, and reasoning and a simulation of the
   port outputs show that none can change them. Mutant 6 (a gather register's
   hold path inverted) flips the register on every idle edge, but every read
   comes an even number of edges after a load. Mutant 24 keeps the peak unit's
@@ -153,10 +146,12 @@ Known weaknesses, listed and not yet fixed:
   judging it.
 - The ECO now keeps the wires of the nets that it did not change, but its
   detailed route still went over the whole block at the pace of a full route
-  in run 015, and its last round can only swap thresholds. Run 016 shows
+  in runs 015 to 017, and its last round can only swap thresholds. Run 016 shows
   why: its hold repair changed the pins of 11,148 nets, whose wires the
   global router's incremental end removes, so the detailed route had about a
-  seventh of the block to route (passes of 36.9, 33.6 and 17.0 minutes). In run 013 the
+  seventh of the block to route (passes of 36.9, 33.6 and 17.0 minutes). In
+  run 017, with hold repaired before the route, it still had 8,899 changed
+  nets, mostly from its setup sizing and tie cells. In run 013 the
   full reroute cost about 50 ps of setup (-8.7 ps before, -58.7 ps after).
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
@@ -181,7 +176,8 @@ Known weaknesses, listed and not yet fixed:
   the README shows the unit picture instead.
 - The integration guide's figures (pins, insertion delays, IR, timing models)
   are still run 013's, and the specification's placed instances by unit too.
-- The lock check was N/A in run 015's clone, which had no lock beside it; CI
+  The release run is to replace them.
+- The lock check was N/A in run 017's clone, which had no lock beside it; CI
   runs it.
 
 ## Using the repository
