@@ -50,9 +50,9 @@ clock report's global-route mode and the records.
 | SLVT share | at most 28% of cells | 18.0% (15,145 of 84,126) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
 | Static IR drop | at most 2.4% | 1.13% VDD, 1.31% VSS fed under each pad; one point a bump 2.06% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.48 mW, capture 3.48 mW, workload 31.73 mW (11.0% and 11.0%); macros 28.8 to 29.0 mW by Liberty, 7.96 mW at the requirements' figures scaled by the workload's access rates (`doc/power_table.rst`) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
-| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (557 or 558 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 015's final netlist, `scan_en` low | met on the final netlist |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.469 mW, capture 3.465 mW, workload 30.353 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates in run 015 (`doc/power_table.rst`, not yet redrawn from run 017) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
+| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 017's final netlist, `scan_en` low | met on the final netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (22 of 22) pass on the routed netlist | `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass; survivors 6, 22, 27 and 100 | `signoff` mutants | met |
@@ -77,7 +77,7 @@ on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067. The changes since then,
 RC-1 to RC-3 in the design review, rest on run 013's reports and were routed
-in run 015. The outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7
+in run 015; RC-4 rests on run 015's and was routed in run 017. The outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7
 track triples wide), is the frozen one.
 
 Open, each in `signoff/pending` with its figure (run 017, without the ECO):
@@ -159,8 +159,8 @@ Known weaknesses, listed and not yet fixed:
   extraction back since run 011 (setup -41.9 ps, hold -58.0 ps there). In
   run 008 it read the global-route estimate.
 - The DRC deck ran on 101 of the die's 504 windows, as signoff draws them.
-- The idle and capture runs read the same standard-cell power (3.481 and
-  3.478 mW in run 015, 2.702 and 2.698 mW in run 013). The capture window (1,587.1 to 30,897.1 ns) holds 15
+- The idle and capture runs read the same standard-cell power (3.469 and
+  3.465 mW in run 017, 3.481 and 3.478 mW in run 015, 2.702 and 2.698 mW in run 013). The capture window (1,587.1 to 30,897.1 ns) holds 15
   sample beats, 256 toggles on the sample port and 15 enables on each of
   spectrum banks 0 and 1, against none in the idle window. Both runs are
   dominated by the clocks, and the capture unit's clock gate is open in both
