@@ -1,7 +1,7 @@
 # Nantong-ACQ ECO on the routed database
 #
 # The ECO repairs on extracted parasitics, makes the structural fixes that sign-off asks of a routed block
-# (tie fanout, port buffers, clock leaves, the ring clock's latency), legalizes the new and resized cells
+# (tie fanout, port buffers, clock trunks and leaves, the ring clock's latency), legalizes the new and resized cells
 # with every routed cell locked, and routes again only the nets whose pins it changed. A last round swaps
 # threshold voltage only, which keeps every cell's footprint and pins, so the wires stand.
 
@@ -135,39 +135,21 @@ proc end_global_routes {} {
 # The repairs below swap pins and insert cells, and each change marks its nets for the global router.
 global_route -start_incremental
 
-# Repair setup on the extracted wires
+# Repair setup on the extracted wires, where it is short
 # Sizing, threshold swaps and pin swaps only: buffering a routed net stopped with RSZ-0074 on run 008
-# (no tree from the global routes of u_fft/_02447_). The margin covers the new wires of the reroute,
-# which on run 008 took back about 30 ps of a repair that had met setup with none.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-lappend lines "sizing    [timing_line]"
-puts "eco: after sizing, [timing_line]"
-
-# Repair slew, capacitance and fanout on the extracted wires
-# Sign-off holds every pin to the library's 320 ps at ss; run 011 read 130 pins over it after routing, on
-# nets whose placement estimate had passed the routing stage's repair. The margin leaves room for the
-# reroute. A refusal of the tool (such as RSZ-0074 on a routed net) leaves the repairs made so far.
-proc slew_count {} {
-    if {[catch {sta::max_slew_violation_count} count]} {
-        return "not counted ($count)"
-    }
-    return $count
+# (no tree from the global routes of u_fft/_02447_). Every resized cell's nets are routed again, so the
+# repair runs only where the routed slack is under 5 ps, and to that margin: in run 017 a 15 ps margin
+# over a routed +6.6 ps resized cells on nearly every path near it, and with the tie cells and the leaf
+# splits the ECO had 8,899 nets to route again. The last round's threshold swaps, which need no new
+# wires, take back what the reroute costs.
+if {[slack_ps ss max] < 5.0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    lappend lines "sizing    [timing_line]"
+    puts "eco: after sizing, [timing_line]"
+} else {
+    lappend lines "sizing    none, setup at ss is 5 ps or more"
+    puts "eco: no sizing, setup at ss is 5 ps or more"
 }
-set slews_before [slew_count]
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    puts "eco: the design repair stopped: $message"
-    lappend lines "design    stopped by the tool: $message"
-}
-set design_line "slew violations $slews_before before, [slew_count] after; [timing_line]"
-lappend lines "design    $design_line"
-puts "eco: design repair, $design_line"
-
-# Repair hold on the extracted wires
-# Here the setup figures that bound the hold buffers are the extracted ones. The margin covers the reroute,
-# which left -17.1 ps of a repair to 10 ps on run 008.
-repair_timing -hold -hold_margin 15
-lappend lines "hold      [timing_line]"
-puts "eco: after hold repair, [timing_line]"
 
 # Give each tie cell one load
 # Synthesis maps one tie cell to each module; in u_capture one TIELOx1 drove 321 constant inputs with a
@@ -178,8 +160,23 @@ foreach inst [$block getInsts] {
         incr ties
     }
 }
-foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-    repair_tie_fanout -separation 1.0 $port
+# repair_tie_fanout takes every tie cell out and puts new ones back, which in run 017 changed 393 nets
+# that already had a tie cell of their own, so it runs only where a tie cell drives more than one load.
+set shared 0
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+                incr shared
+            }
+        }
+    }
+}
+if {$shared} {
+    foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+        repair_tie_fanout -separation 1.0 $port
+    }
 }
 set ties_after 0
 foreach inst [$block getInsts] {
@@ -187,8 +184,8 @@ foreach inst [$block getInsts] {
         incr ties_after
     }
 }
-lappend lines "ties      $ties tie cells before, $ties_after after"
-puts "eco: $ties tie cells before, $ties_after after"
+lappend lines "ties      $ties tie cells before, $ties_after after; $shared drove more than one load"
+puts "eco: $ties tie cells before, $ties_after after; $shared drove more than one load"
 
 # Buffer the ports that meet logic directly
 # Chip integration expects a buffer at every port that switches. Ports that already meet only buffers
@@ -240,6 +237,78 @@ foreach bterm [$block getBTerms] {
 lappend lines "ports     [llength $buffered] buffered: [join $buffered {, }]"
 puts "eco: [llength $buffered] ports buffered: [join $buffered {, }]"
 
+# Strengthen the slow clock trunks
+# The tree stage splits every wide clock net, trunks included, and hangs the copies of a trunk buffer on
+# the net that fed it. In run 017 one such net (net20208, driven by wire20227) ran along the macro row
+# from x = 95 to 209 um to the copies of wire20226, where the macros leave only M5 to M7 to the clock:
+# routed, it reached 0.415 ns of slew at ss at wire20226_split4/A, against the library's 320 ps, and the
+# three bank gates below it arrived 55 to 59 ps later than on the tree's estimate. Every clock net that
+# drives buffers, inverters or gates and reaches a sink with more than 150 ps at any corner gets a
+# stronger driver, a size at a time up to BUFx24, with the extracted wire kept: the net and its pins
+# stay, so its parasitics stand, and only the driver's two nets are routed again.
+set trunk_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+sta::worst_slack_cmd max
+set upsized {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[regexp {^(BUF|INV|ICG|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {$driver eq "NULL" || !$trunk} {
+        continue
+    }
+    set inst [$driver getInst]
+    set before [worst_sink_slew $net]
+    if {$before <= 150.0} {
+        continue
+    }
+    # A buffer of another size starts from the largest listed size below its own strength.
+    set index [lsearch -exact $trunk_sizes [[$inst getMaster] getName]]
+    if {$index < 0} {
+        if {![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> strength]} {
+            lappend upsized [format "%s (driven by %s, %.0f ps, left)" [$net getName] [[$inst getMaster] getName] $before]
+            continue
+        }
+        set index -1
+        foreach size $trunk_sizes {
+            regexp {^BUFx(\d+)} $size -> listed
+            if {$listed < $strength} {
+                incr index
+            }
+        }
+    }
+    set after $before
+    while {$after > 150.0 && $index < [llength $trunk_sizes] - 1} {
+        incr index
+        $inst swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes $index]]
+        sta::worst_slack_cmd max
+        set after [worst_sink_slew $net]
+    }
+    lappend upsized [format "%s (%s, %.0f to %.0f ps)" [$net getName] [lindex $trunk_sizes $index] $before $after]
+}
+lappend lines "trunks    [llength $upsized] clock trunk nets over 150 ps: [join $upsized {, }]"
+puts "eco: [llength $upsized] clock trunk nets over 150 ps: [join $upsized {, }]"
+
 # Split the wide clock leaves
 # A leaf buffer placed away from its registers drove them over 74 um of wire with a 195 ps slew at tt
 # (run 008), against 60 ps. Every clock net whose sinks see more than 50 ps at any corner is split into
@@ -265,9 +334,6 @@ proc clusters {sinks span} {
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
     return [concat [clusters [lrange $sorted 0 $half-1] $span] [clusters [lrange $sorted $half end] $span]]
-}
-proc sta_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 sta::worst_slack_cmd max
 set wide {}
@@ -448,13 +514,18 @@ detailed_placement
 check_placement
 end_global_routes
 
-# Repair hold again on the extracted wires
-# The split clock leaves, the ring clock's delay and the port buffers have no extracted wires, so the hold
-# that they change is repaired once more. On run 011's database the global-route estimate of every net read
-# hold at -143.9 ps where the routed result was -33.0 ps, and setup at +110.8 ps where it was -118.3 ps: the
-# repair on that estimate put hold buffers into the peak unit's adder paths. The repair therefore runs on
-# the extraction of the routed wires, read over a placement estimate, so that only the nets that the ECO
-# made or changed are estimated. The global-route estimate is still reported beside it.
+# Repair slew and hold on the extracted wires
+# The repairs run once every structural change above is legalized and routed globally, so that they see
+# the split leaves, the stronger trunks, the ring clock's delay and the port buffers. In run 017 a hold
+# repair ahead of those changes reached +10.5 ps at ff, and the changes then took it back to -18.1 ps.
+# They run on the extraction of the routed wires, read over a placement estimate, so that only the nets
+# that the ECO made or changed are estimated: on run 011's database the global-route estimate of every net
+# read hold at -143.9 ps where the routed result was -33.0 ps, and setup at +110.8 ps where it was
+# -118.3 ps. The global-route estimate is still reported beside it.
+# repair_design runs on the same parasitics. On the global-route estimate it stopped with RSZ-0074 (no
+# tree from the global routes of a net that the ECO had not routed) in runs 013, 016 and 017, before it
+# had repaired the slew. Sign-off holds every pin to the library's 320 ps at ss; the margin leaves room
+# for the reroute. A refusal of the tool leaves the repairs made so far, and the report says so.
 estimate_parasitics -global_routing
 lappend lines "global    [timing_line] (global-route estimate of every net)"
 puts "eco: at global route, [timing_line]"
@@ -462,17 +533,33 @@ proc mixed_parasitics {} {
     estimate_parasitics -placement
     read_spef $::build/eco_before.spef
 }
+proc slew_count {} {
+    if {[catch {sta::max_slew_violation_count} count]} {
+        return "not counted ($count)"
+    }
+    return $count
+}
 mixed_parasitics
 lappend lines "mixed     [timing_line] (extracted wires, estimates for new and changed nets)"
 puts "eco: on the extracted wires, [timing_line]"
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+set slews_before [slew_count]
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "eco: the design repair stopped: $message"
+    lappend lines "design    stopped by the tool: $message"
+}
+set design_line "slew violations $slews_before before, [slew_count] after; [timing_line]"
+lappend lines "design    $design_line"
+puts "eco: design repair, $design_line"
+# Hold is repaired to 10 ps at ff, which covers the reroute of the changed nets and the hold that a
+# block loses at the top ('signoff help closing': 4 to 6 ps in flat timing).
+repair_timing -hold -hold_margin 10 -repair_tns 100
 detailed_placement
 check_placement
 end_global_routes
 mixed_parasitics
-lappend lines "hold      [timing_line] (extracted wires, estimates for new and changed nets)"
-puts "eco: after the second hold repair, [timing_line]"
+lappend lines "hold      [timing_line]; [slew_count] slew violations (extracted wires, estimates for new and changed nets)"
+puts "eco: after the hold repair, [timing_line]; [slew_count] slew violations"
 
 # Unlock the routed cells
 foreach inst $locked {
