@@ -542,24 +542,32 @@ proc slew_count {} {
 mixed_parasitics
 lappend lines "mixed     [timing_line] (extracted wires, estimates for new and changed nets)"
 puts "eco: on the extracted wires, [timing_line]"
-global_route -start_incremental
-set slews_before [slew_count]
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-    puts "eco: the design repair stopped: $message"
-    lappend lines "design    stopped by the tool: $message"
-}
-set design_line "slew violations $slews_before before, [slew_count] after; [timing_line]"
-lappend lines "design    $design_line"
-puts "eco: design repair, $design_line"
 # Hold is repaired to 10 ps at ff, which covers the reroute of the changed nets and the hold that a
 # block loses at the top ('signoff help closing': 4 to 6 ps in flat timing).
-repair_timing -hold -hold_margin 10 -repair_tns 100
-detailed_placement
-check_placement
-end_global_routes
-mixed_parasitics
-lappend lines "hold      [timing_line]; [slew_count] slew violations (extracted wires, estimates for new and changed nets)"
-puts "eco: after the hold repair, [timing_line]; [slew_count] slew violations"
+# The repairs run in rounds until the legalized result holds. In run 018 one round reached -16.7 ps at ff
+# and 3 slew violations after legalization moved its 645 hold buffers, from -37.8 ps and 5 before it.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set slews_before [slew_count]
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+        puts "eco: the design repair stopped: $message"
+        lappend lines "design    round $round stopped by the tool: $message"
+    }
+    set design_line "round $round, slew violations $slews_before before, [slew_count] after; [timing_line]"
+    lappend lines "design    $design_line"
+    puts "eco: design repair, $design_line"
+    repair_timing -hold -hold_margin 10 -repair_tns 100
+    detailed_placement
+    check_placement
+    end_global_routes
+    mixed_parasitics
+    set slews [slew_count]
+    lappend lines "hold      round $round, [timing_line]; $slews slew violations (extracted wires, estimates for new and changed nets)"
+    puts "eco: after hold repair round $round, [timing_line]; $slews slew violations"
+    if {[slack_ps ff min] >= 0 && [slack_ps ss min] >= 0 && $slews eq "0"} {
+        break
+    }
+}
 
 # Unlock the routed cells
 foreach inst $locked {
