@@ -1,8 +1,8 @@
 # Nantong-ACQ ECO on the routed database
 #
-# The ECO repairs on extracted parasitics, makes the structural fixes that sign-off asks of a routed block
-# (tie fanout, port buffers, clock trunks and leaves, the ring clock's latency), legalizes the new and resized cells
-# with every routed cell locked, and routes again only the nets whose pins it changed. A last round swaps
+# The ECO makes the structural fixes that sign-off asks of a routed block (tie fanout, port buffers, clock
+# trunks and leaves, the ring clock's latency), repairs on extracted parasitics, legalizes the new and
+# resized cells with every routed cell locked, and routes again only the nets whose pins it changed. A last round swaps
 # threshold voltage only, which keeps every cell's footprint and pins, so the wires stand.
 
 set build $::env(BUILD_DIR)
@@ -606,16 +606,58 @@ puts "eco: $changed nets with changed pins ($destroyed wires removed here); $unr
 lappend lines "changed   $changed nets with changed pins; $unrouted nets without wires before the detailed route"
 
 # Route the changed nets in detail
-# The other wires stand. Should the router stop (DRT-1231, a pin without an access point, has stopped an
-# ECO route on nets that it had not touched) or leave violations, every signal net is routed again from
-# the global routes.
-if {[catch {detailed_route -output_drc $build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
+# The other wires stand. The router can stop with DRT-1231 (a pin without an access point) on a cell
+# that the ECO did not touch: in run 018 it stopped so at u_code_0/port_addr[3]_reg/SI in its third
+# pass, about an hour and a half in. The wires of every net on each cell that it names are then removed,
+# and the route runs again, up to three more times. Should it still stop or leave violations, every
+# signal net is routed again from the global routes.
+proc route_in_detail {} {
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $::build/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    return [list $status $message $output]
+}
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} $name]]
+    }
+    return $inst
+}
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    lassign [route_in_detail] status message output
+    if {!$status} {
+        if {[drt::detailed_route_num_drvs]} {
+            set failure "left [drt::detailed_route_num_drvs] violations"
+        } else {
+            set failure ""
+            lappend lines "route     $changed changed nets routed again, the other wires kept (attempt $attempt)"
+        }
+        break
+    }
     set failure "stopped by the tool: $message"
-} elseif {[drt::detailed_route_num_drvs]} {
-    set failure "left [drt::detailed_route_num_drvs] violations"
-} else {
-    set failure ""
-    lappend lines "route     $changed changed nets routed again, the other wires kept"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 4 || ![llength $pins]} {
+        break
+    }
+    set cleared 0
+    set names {}
+    foreach {match pin} $pins {
+        lappend names $pin
+        set inst [find_inst [string range $pin 0 [string last / $pin]-1]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 144 "DRT-1231 names $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "eco: the incremental route $failure at [join $names {, }]; $cleared nets' wires removed, routing again"
+    lappend lines "route     attempt $attempt $failure at [join $names {, }]; $cleared nets' wires removed"
 }
 if {$failure ne ""} {
     puts "eco: the incremental route $failure"
