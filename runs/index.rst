@@ -218,3 +218,13 @@ colours flat.
      - 0 (drc passes)
      - 11,176
      - ``017_hold_on_global_routes.rst``
+   * - 018
+     - bcde327
+     - ``make signoff`` from an empty build with the smaller ECO (setup sizing under 5 ps only, tie cells kept, trunk drivers, repair after the structural changes in rounds); the ECO's incremental route stopped with DRT-1231 after three passes and the run was stopped in its fallback; no sign-off verdict
+     - -1.9 (route.spef)
+     - -3.6 (route.spef)
+     - -19.6 (FF, route.spef)
+     - 0
+     - 0 after the route stage; ECO route stopped
+     - n/a
+     - ``018_incremental_eco.rst``

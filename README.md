@@ -32,8 +32,11 @@ and the project's own checks judged the routed database without the ECO.
 Its verdict is SIGNOFF FAIL: 24 checks pass, slack fails on hold alone
 (setup and recovery are met at every corner), and clocks and electrical are
 open on slew. Every miss is listed in `signoff/pending` with its figure
-(`runs/017_hold_on_global_routes.rst`). Since run 017, main adds only the
-clock report's global-route mode and the records.
+(`runs/017_hold_on_global_routes.rst`). Since run 017, main adds the clock
+report's global-route mode, the records and a smaller ECO (commits 9bbad8a,
+bcde327 and 9f6adb2). Run 018 ran that ECO from an empty build but stopped
+in the ECO's detailed route (DRT-1231) without a verdict
+(`runs/018_incremental_eco.rst`), so run 017 stays the latest verdict.
 
 | Target | Requirement | Measured (run 017) | Source | State |
 |---|---|---|---|---|
@@ -90,10 +93,12 @@ Open, each in `signoff/pending` with its figure (run 017, without the ECO):
 - Clock slew 173.7 ps at TT on 197 pins, without the ECO's leaf split.
 - Signal slew: 8 pins over 320 ps at SS, on that same clock trunk; 4 at TT
   and FF.
-- The ECO still routes about 9,000 nets again (its setup sizing to a 15 ps
-  margin and the tie cells it takes out and puts back), and its detailed
-  route needs about as much memory as the route stage's (36 GB at 12
-  threads).
+- The ECO now sizes for setup only under 5 ps and leaves single-load tie
+  cells alone, but in run 018 it still had 5,841 nets to route again, and
+  its detailed route, which needs as much memory as the route stage's
+  (39 GB at 12 threads), stopped with DRT-1231 after three passes. The ECO
+  now removes the named cell's wires and routes again on that error; no run
+  has been through that path yet.
 
 The figures in this file come from run 017 unless a row names another run.
 
