@@ -58,7 +58,7 @@ ECO ?= 1
 export ECO
 
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_apply.tcl $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO))
+	$(call stamp,$@,flow/eco.tcl flow/eco_apply.tcl flow/spef_filter.py $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(call stage,eco,$(RUN) flow/eco.tcl)

@@ -92,9 +92,13 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 set pins_before [dict create]
+set wired [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set pins_before [$net getName] [net_pins $net]
+        if {[$net getWire] ne "NULL"} {
+            dict set wired [$net getName] 1
+        }
     }
 }
 
@@ -529,9 +533,29 @@ end_global_routes
 estimate_parasitics -global_routing
 lappend lines "global    [timing_line] (global-route estimate of every net)"
 puts "eco: at global route, [timing_line]"
+# The nets whose pins the ECO changed are left out of the extraction that is read back, so that they keep
+# their estimate. In run 018 the split leaves kept their full routed wire in it while the timer dropped the
+# pins that had left them (STA-1651), and the ECO read hold at -37.8 ps at ff where the timer read -19.6 ps
+# before the changes; its hold repair then inserted 645 buffers against that figure.
 proc mixed_parasitics {} {
+    set names {}
+    dict for {name pins} $::pins_before {
+        if {![dict exists $::wired $name]} {
+            continue
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [net_pins $net] ne $pins} {
+            lappend names $name
+        }
+    }
+    set listing [open $::build/eco_changed_nets.txt w]
+    puts $listing [join $names \n]
+    close $listing
+    puts "eco: [llength $names] routed nets changed, left out of the extraction read back"
+    puts [exec python3 flow/spef_filter.py $::build/eco_before.spef $::build/eco_mixed.spef \
+        $::build/eco_changed_nets.txt]
     estimate_parasitics -placement
-    read_spef $::build/eco_before.spef
+    read_spef $::build/eco_mixed.spef
 }
 proc slew_count {} {
     if {[catch {sta::max_slew_violation_count} count]} {
@@ -542,8 +566,12 @@ proc slew_count {} {
 mixed_parasitics
 lappend lines "mixed     [timing_line] (extracted wires, estimates for new and changed nets)"
 puts "eco: on the extracted wires, [timing_line]"
-# Hold is repaired to 10 ps at ff, which covers the reroute of the changed nets and the hold that a
-# block loses at the top ('signoff help closing': 4 to 6 ps in flat timing).
+# Hold is repaired to 5 ps at ff, which covers the hold that a block loses in flat timing at the top
+# ('signoff help closing': 4 to 6 ps). The reroute of the changed nets lengthens data wires, which only
+# adds to hold. A 10 ps margin (runs 017 and 018) cost more than the misses: run 018's extraction had 422
+# endpoints under 0 ps at ff, 796 under 5 ps and 1,524 under 10 ps, and its ECO inserted about 2,900 hold
+# cells (the detailed placer moved 2,980 new cells, though repair_timing counted 711) and changed 5,841
+# nets, whose incremental route took two passes of half an hour and then stopped with DRT-1231.
 # The repairs run in rounds until the legalized result holds. In run 018 one round reached -16.7 ps at ff
 # and 3 slew violations after legalization moved its 645 hold buffers, from -37.8 ps and 5 before it.
 for {set round 1} {$round <= 3} {incr round} {
@@ -556,7 +584,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set design_line "round $round, slew violations $slews_before before, [slew_count] after; [timing_line]"
     lappend lines "design    $design_line"
     puts "eco: design repair, $design_line"
-    repair_timing -hold -hold_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 5 -repair_tns 100
     detailed_placement
     check_placement
     end_global_routes
