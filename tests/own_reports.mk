@@ -49,4 +49,5 @@ own-reports-bad:
 	step "power ratios" bash tests/test_power_ratios.sh; \
 	step "power table" bash tests/test_power_table.sh; \
 	step "one-point-a-bump report" bash tests/test_ir_one_point.sh; \
+	step "SPEF filter of the ECO" bash tests/test_spef_filter.sh; \
 	[ $$failed -eq 0 ]
