@@ -44,6 +44,34 @@ proc slew_count {} {
     }
     return $count
 }
+# Clear the cells that stopped the structural phase's route
+# DRT-1231 (a pin without an access point) stopped the structural phase's route on cells that it had not
+# changed (u_code_0/port_addr[3]_reg/SI in runs 018 and 019, both in the third pass). Their nets' wires
+# are removed here as well, so that this phase's route finds them unrouted from its first pass.
+set cleared 0
+foreach line $lines {
+    if {[regexp {^route +attempt \d+ .* at (.*); \d+ nets' wires removed$} $line -> names]} {
+        foreach pin [split $names ,] {
+            set pin [string trim $pin]
+            set cell [string range $pin 0 [string last / $pin]-1]
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $cell]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 147 "the structural phase named $pin, whose cell is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+    }
+}
+puts "eco: $cleared nets' wires removed on the cells that stopped the structural phase's route"
 mixed_parasitics
 lappend lines "mixed     [timing_line] (extracted wires, estimates for new and changed nets)"
 puts "eco: on the extracted wires, [timing_line]"
