@@ -228,3 +228,13 @@ colours flat.
      - 0 after the route stage; ECO route stopped
      - n/a
      - ``018_incremental_eco.rst``
+   * - 019
+     - 052692c
+     - ``make signoff`` on run 018's routed database (stages up to the route reused by their stamps) with the ECO in two phases; the structural phase's route (129 nets) stopped twice with DRT-1231 and the run was stopped after 3 hours 20 minutes; no sign-off verdict; the clock leaves over 60 ps are detoured nets in the macro row
+     - -1.9 (route.spef)
+     - -3.6 (route.spef)
+     - -19.6 (FF, route.spef)
+     - 0
+     - 0 after the route stage; ECO route stopped
+     - n/a
+     - ``019_two_phase_eco.rst``

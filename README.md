@@ -32,11 +32,14 @@ and the project's own checks judged the routed database without the ECO.
 Its verdict is SIGNOFF FAIL: 24 checks pass, slack fails on hold alone
 (setup and recovery are met at every corner), and clocks and electrical are
 open on slew. Every miss is listed in `signoff/pending` with its figure
-(`runs/017_hold_on_global_routes.rst`). Since run 017, main adds the clock
-report's global-route mode, the records and a smaller ECO (commits 9bbad8a,
-bcde327 and 9f6adb2). Run 018 ran that ECO from an empty build but stopped
-in the ECO's detailed route (DRT-1231) without a verdict
-(`runs/018_incremental_eco.rst`), so run 017 stays the latest verdict.
+(`runs/017_hold_on_global_routes.rst`). Since run 017, main changes only the
+ECO, its tests and the records. Runs 018 and 019 ran the ECO on routed
+databases of the same stage inputs, and neither ECO route finished: run 018
+stopped with DRT-1231 after three passes (`runs/018_incremental_eco.rst`),
+and run 019, with the ECO split into a structural and a repair phase (commit
+052692c), stopped twice with DRT-1231 in its structural route and was stopped
+after 3 hours 20 minutes (`runs/019_two_phase_eco.rst`). Run 017 stays the
+latest verdict.
 
 | Target | Requirement | Measured (run 017) | Source | State |
 |---|---|---|---|---|
@@ -93,12 +96,17 @@ Open, each in `signoff/pending` with its figure (run 017, without the ECO):
 - Clock slew 173.7 ps at TT on 197 pins, without the ECO's leaf split.
 - Signal slew: 8 pins over 320 ps at SS, on that same clock trunk; 4 at TT
   and FF.
-- The ECO now sizes for setup only under 5 ps and leaves single-load tie
-  cells alone, but in run 018 it still had 5,841 nets to route again, and
-  its detailed route, which needs as much memory as the route stage's
-  (39 GB at 12 threads), stopped with DRT-1231 after three passes. The ECO
-  now removes the named cell's wires and routes again on that error; no run
-  has been through that path yet.
+- The ECO cannot close these misses on this block: three ECO routes (runs
+  017, 018 and 019) did not finish. An incremental detailed route here costs
+  about 40 minutes a pass whatever the change (129 nets in run 019), and
+  stopped in its third pass with DRT-1231 on registers that the ECO had not
+  changed. The leaf split, the hold margin and the trunk repeaters have to
+  move into the tree and route stages, ahead of the one detailed route.
+- Run 018's routed clock leaves in the macro row are 2.5 to 4.9 times
+  longer than the half-perimeter of their pins (a leaf in `u_spectrum_2`:
+  32.3 um of pins, 157.2 um of wire), and all 31 leaves over 60 ps at TT
+  routed read 13 to 36 ps on the tree stage's estimate, so no split
+  threshold on that estimate finds them (`runs/019_two_phase_eco.rst`).
 
 The figures in this file come from run 017 unless a row names another run.
 
