@@ -179,6 +179,25 @@ estimated, 190.4 ps routed at TT) and make the late bank branches behind the
 hold misses. The cause is the routing of the clock in the macro row, not the
 split threshold.
 
+The global routes see most of it. A third scratch session routed run 018's
+``cts.odb`` globally with the route stage's settings and timed the leaves on
+the global-route estimate at TT: 127 of 9,096 leaf sink pins over 60 ps,
+worst 126.9 ps (the placement estimate: none; routed: 212). Of the 31 leaves
+over 60 ps routed, a global-route slew over 40 ps at TT marks 26 and flags
+40 leaves in all (over 50 ps: 22 of 31, 28 flagged). The same session with
+the clock allowed on M2 to M7 read worse (208 pins over 60 ps, worst
+231.9 ps; the ``u_spectrum_2`` leaf's global route grew from 83.8 to
+148.8 um), so the clock stays on M4 to M7. These figures come from a fresh
+global route of the tree, not from the route stage's global routes after its
+repairs, and run 018's detailed route came from another global route, so the
+match is by net name only.
+
+What comes next, none of it run yet: in the route stage, after the first
+global route, split or move the leaves whose sinks exceed about 40 ps at TT
+on the global-route estimate, repair hold there with a margin, and drive the
+macro row's trunk through repeaters, then judge the result at global route
+before one detailed route, with the ECO left to threshold swaps.
+
 Before and after
 ----------------
 

@@ -106,7 +106,10 @@ Open, each in `signoff/pending` with its figure (run 017, without the ECO):
   longer than the half-perimeter of their pins (a leaf in `u_spectrum_2`:
   32.3 um of pins, 157.2 um of wire), and all 31 leaves over 60 ps at TT
   routed read 13 to 36 ps on the tree stage's estimate, so no split
-  threshold on that estimate finds them (`runs/019_two_phase_eco.rst`).
+  threshold on that estimate finds them. A fresh global route of the tree
+  marks 26 of them over 40 ps at TT, which places the leaf fix in the route
+  stage, before the detailed route; that change has not been made or run
+  (`runs/019_two_phase_eco.rst`).
 
 The figures in this file come from run 017 unless a row names another run.
 
