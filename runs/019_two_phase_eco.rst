@@ -192,9 +192,24 @@ global route of the tree, not from the route stage's global routes after its
 repairs, and run 018's detailed route came from another global route, so the
 match is by net name only.
 
-What comes next, none of it run yet: in the route stage, after the first
-global route, split or move the leaves whose sinks exceed about 40 ps at TT
-on the global-route estimate, repair hold there with a margin, and drive the
+A fourth scratch session tried the leaf split there, on the same fresh
+global route: every leaf over 40 ps at TT on the global-route estimate split
+into clusters of at most 12 um half-perimeter, each copy at its cluster's
+centre on the same feed, then legalized and routed globally again:
+
+.. code-block:: text
+
+   grsplit before: 9096 leaf sink pins, 127 over 60 ps at tt, worst 126.9 ps, 40 leaves over 40 ps
+   grsplit: 40 leaves split, 54 copies
+   grsplit after: 9096 leaf sink pins, 38 over 60 ps at tt, worst 136.0 ps, 7 leaves over 40 ps
+
+One round takes the pins over 60 ps from 127 to 38 on the global routes but
+not the worst one, and seven leaves stay over 40 ps; why the worst grew was
+not traced. This is a global-route figure only; no detailed route ran on it.
+
+What comes next, none of it run yet in a flow stage: in the route stage,
+after the first global route, split or move, in rounds, the leaves whose
+sinks exceed about 40 ps at TT on the global-route estimate, repair hold there with a margin, and drive the
 macro row's trunk through repeaters, then judge the result at global route
 before one detailed route, with the ECO left to threshold swaps.
 
