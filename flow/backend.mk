@@ -14,7 +14,7 @@ UNIT_IMAGE ?= runs/nantong_acq_units.png
 DRAW_UNITS = $(KLAYOUT) -zz -rd def_file=$(BUILD_DIR)/final.def -rd lef_files="$(STREAM_LEFS)" \
     -rd image_file=$(UNIT_IMAGE) -rd width=640 -r flow/unit_image.py
 
-.PHONY: cts route eco finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare
+.PHONY: cts clock-routes route eco finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare
 
 # Clock tree and its report
 # The report has a stamp of its own, so that a change to the report does not build the tree again.
@@ -35,12 +35,21 @@ $(BUILD_DIR)/clock_report.txt: $(BUILD_DIR)/clock_report.hash
 clock-report: $(BUILD_DIR)/cts.odb
 	$(call stage,clock_report,$(RUN) flow/clock_report.tcl)
 
+# Clock nets fixed on the global routes (leaf splits and trunk repeaters, see flow/clock_routes.tcl)
+clock-routes: $(BUILD_DIR)/clock_routes.odb
+
+$(BUILD_DIR)/clock_routes.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$@,flow/clock_routes.tcl flow/clock_fixes.tcl $(BUILD_DIR)/cts.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS))
+
+$(BUILD_DIR)/clock_routes.odb: $(BUILD_DIR)/clock_routes.hash
+	$(call stage,clock_routes,$(RUN) flow/clock_routes.tcl)
+
 # Routing
 # The detailed router's result depends on its thread count, so the count is part of the stamp.
 route: $(BUILD_DIR)/route.odb
 
-$(BUILD_DIR)/route.hash: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,$@,flow/route.tcl $(BUILD_DIR)/cts.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS))
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/clock_routes.odb FORCE
+	$(call stamp,$@,flow/route.tcl $(BUILD_DIR)/clock_routes.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(call stage,route,$(RUN) flow/route.tcl)
@@ -53,8 +62,10 @@ rc-compare: $(BUILD_DIR)/route.odb
 # Timing ECO on the routed database
 eco: $(BUILD_DIR)/eco.odb
 
-# ECO=0 measures the routed database and passes it on unchanged.
-ECO ?= 1
+# ECO=0 measures the routed database and passes it on unchanged. It is the default: the ECO's own
+# detailed route stopped with DRT-1231 in runs 018 and 019, and the clock and hold fixes now come before
+# the one detailed route (flow/clock_routes.tcl, flow/route.tcl). ECO=1 runs the two-phase ECO.
+ECO ?= 0
 export ECO
 
 # The ECO's two phases have stamps of their own, so that a change to the repair phase starts from the

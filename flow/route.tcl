@@ -2,7 +2,8 @@
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
-read_db $build/cts.odb
+# The tree with its clock nets fixed on the global routes (see flow/clock_routes.tcl)
+read_db $build/clock_routes.odb
 set block [ord::get_db_block]
 
 # Read the slow and fast corners
@@ -81,12 +82,17 @@ set overflow [route_globally]
 # Hold is repaired here as well, before the detailed route. In run 016 hold was left to the ECO: the
 # routed block read -139.6 ps at ff, the ECO's hold repair changed 11,148 nets, and their detailed route
 # had not converged after four passes of over half an hour each. Buffers added here are routed with
-# everything else in the one detailed route. The global routes read hold worse than the extraction did
-# in run 016 (-206.5 against -139.6 ps at ff), so no margin is added here; the ECO repairs what is left.
+# everything else in the one detailed route. In run 016 the global routes read hold worse than the
+# extraction (-206.5 against -139.6 ps at ff), but in run 018, repaired here without margin, they read
+# -6.7 ps at ff where the extraction read -19.6 ps: the late macro-row branches that the global routes
+# did not see. With those clock nets fixed before this stage, hold is repaired here with a margin of
+# HOLD_MARGIN ps, and no ECO route follows (the ECO's detailed route did not finish in runs 018 and 019).
 estimate_parasitics -global_routing
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
+set ::hold_margin 10.0
+puts "route: hold repaired with a margin of $::hold_margin ps"
 # Buffer removal is left out: on the tree of commit b64fe40, repair_timing stopped at its first move with
 # GRT-0229 (an edge usage of 65535, an underflow in the incremental router), also with repair_design in an
 # incremental session of its own. Without removal the repair and the incremental route ran through, to
@@ -102,8 +108,9 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal
     }
-    if {[sta::worst_slack_scene [sta::find_scene ff] min] < 0} {
-        repair_timing -hold -hold_margin 0 -repair_tns 100
+    # Hold at every corner loaded, against the margin
+    if {[sta::worst_slack_cmd min] < $::hold_margin * 1e-12} {
+        repair_timing -hold -hold_margin $::hold_margin -repair_tns 100
         # Recover setup after the hold buffers; no buffer is removed, so the hold repair stands
         if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
             repair_timing -setup -repair_tns 100 -skip_buffer_removal
