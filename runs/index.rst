@@ -238,3 +238,13 @@ colours flat.
      - 0 after the route stage; ECO route stopped
      - n/a
      - ``019_two_phase_eco.rst``
+   * - 020
+     - 4218556
+     - ``make signoff`` with stages up to the tree reused from run 018 by their stamps; clock leaves split and trunks repeated on the global routes (new stage ``clock_routes``), hold repaired on the global routes with a 10 ps margin, no ECO: SIGNOFF OPEN, 24 checks pass, setup met, hold (-12.2 ps at FF, -17.6 ps at SS), clock slew (90.7 ps, 5 pins) and signal slew (9 pins) open
+     - +0.17
+     - 0
+     - -12.2 (FF)
+     - 0
+     - 0 (drc passes)
+     - 11,116
+     - ``020_clock_nets_on_global_routes.rst``

@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placement by unit of run 017](doc/layout.png)
+![Placement by unit of run 020](doc/layout.png)
 
-The picture is run 017's final database (277.056 x 173.160 um): the standard
+The picture is run 020's final database (277.056 x 173.160 um): the standard
 cells coloured by unit, the ten fakeram macros by name, and the reserved M7
 bands hatched, without the power grid (`flow/unit_image.py`, `make
 unit-image`, reduced to 64 colours). The logic fills the north half, and the
@@ -20,45 +20,37 @@ wrappers between them.
 
 ## Targets and results
 
-The block is not signed off. The figures come from run 017: `make signoff
-NUM_THREADS=12 SIGNOFF_FLAGS=--record` on commit 131cd36 (the RTL with RC-4,
-the reset bound of two core periods, and the route stage's repair of setup,
-slew and hold in two rounds on the global routes). Its ECO was killed by the
-kernel for memory in its detailed route, because a second clone had been
-started beside it, and that clone, on the same commit with every stage up to
-the route reused by its stamps, ran the same command with `ECO=0`, so that
-every `signoff` check, the three power workloads, the one-point-a-bump IR run
-and the project's own checks judged the routed database without the ECO.
-Its verdict is SIGNOFF FAIL: 24 checks pass, slack fails on hold alone
-(setup and recovery are met at every corner), and clocks and electrical are
-open on slew. Every miss is listed in `signoff/pending` with its figure
-(`runs/017_hold_on_global_routes.rst`). Since run 017, main changes only the
-ECO, its tests and the records. Runs 018 and 019 ran the ECO on routed
-databases of the same stage inputs, and neither ECO route finished: run 018
-stopped with DRT-1231 after three passes (`runs/018_incremental_eco.rst`),
-and run 019, with the ECO split into a structural and a repair phase (commit
-052692c), stopped twice with DRT-1231 in its structural route and was stopped
-after 3 hours 20 minutes (`runs/019_two_phase_eco.rst`). Run 017 stays the
-latest verdict.
+The block is not signed off. The figures come from run 020: `make signoff
+NUM_THREADS=12 SIGNOFF_FLAGS=--record` on commit 4218556, in a clone whose
+stages up to the clock tree were taken from run 018's build by their content
+stamps (their inputs are unchanged since commit 7ed0409), so it is not a run
+from an empty build. On this commit the clock nets are fixed on the global
+routes before the one detailed route (`flow/clock_routes.tcl`: leaves over
+40 ps at TT split, long trunks given repeaters), the route stage repairs hold
+there with a 10 ps margin, and the ECO is off (`ECO ?= 0`; its own route did
+not finish in runs 018 and 019). Its verdict is SIGNOFF OPEN: 24 checks pass,
+setup is met at every corner, and slack (hold), clocks (slew) and electrical
+(slew) are open, each under its row in `signoff/pending`
+(`runs/020_clock_nets_on_global_routes.rst`).
 
-| Target | Requirement | Measured (run 017) | Source | State |
+| Target | Requirement | Measured (run 020) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +6.6 ps, met at every corner (no ECO) | `signoff` slack | met |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -19.9 ps at FF (115 and 120 endpoints), -5.1 ps at TT, -7.1 ps at SS (no ECO; the killed ECO's repairs had reached +4.2 ps at FF before its route); recovery met | `signoff` slack | hold open (pending); recovery met |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew met at every corner; clock slew 173.7 ps at TT, 197 of 9,087 pins (no ECO, whose leaf split repairs it) | `signoff` clocks | port skew met; slew open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 8 pins over 320 ps at SS, worst 0.415 ns on a clock trunk buffer's input; 4 at TT and FF; every port buffered | `signoff` electrical | slew open (pending); port buffers met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +0.17 ps, met at every corner (no ECO) | `signoff` slack | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -12.2 ps at FF (39 and 45 endpoints), -4.9 ps at TT (4), -17.6 ps at SS (6, `scan_in[10]` to `u_peak`); recovery met (run 017: -19.9 ps at FF) | `signoff` slack | hold open (pending); recovery met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew met at every corner; clock slew 90.7 ps at TT, 5 of 9,087 pins (run 017: 173.7 ps, 197 pins) | `signoff` clocks | port skew met; slew open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 9 pins over 320 ps at SS, worst 0.336 ns, on signal nets (run 017: 8, worst 0.415 ns on the macro-row clock trunk); every port buffered | `signoff` electrical | slew open (pending); port buffers met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 84,136 without the ECO (84,126 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.3% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | 83,092 (83,082 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.2% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
 | Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 18.0% (15,145 of 84,126) | `make block-report` | met |
+| SLVT share | at most 28% of cells | 18.2% (15,138 of 83,082) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.13% VDD, 1.31% VSS fed under each pad; one point a bump 2.06% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.469 mW, capture 3.465 mW, workload 30.353 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates in run 015 (`doc/power_table.rst`, not yet redrawn from run 017) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
+| Static IR drop | at most 2.4% | 1.07% VDD, 1.31% VSS fed under each pad; one point a bump 2.05% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.454 mW, capture 3.451 mW, workload 30.277 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates in run 015 (`doc/power_table.rst`, not yet redrawn from run 020) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 017's final netlist, `scan_en` low | met on the final netlist |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 020's final netlist, `scan_en` low | met on the final netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (22 of 22) pass on the routed netlist | `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass; survivors 6, 22, 27 and 100 | `signoff` mutants | met |
@@ -68,7 +60,7 @@ The exit criterion, peak reports of the final netlist equal to the reference
 model on the sustained search, is `signoff`'s gatesim item: it runs every
 bench run, `+test=workload` among them, on the final netlist of
 `final.odb` (routed, scan stitched, `scan_en` held low), and passed 22 of 22
-in run 017.
+in run 020.
 
 ## Status
 
@@ -86,32 +78,29 @@ RC-1 to RC-3 in the design review, rest on run 013's reports and were routed
 in run 015; RC-4 rests on run 015's and was routed in run 017. The outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7
 track triples wide), is the frozen one.
 
-Open, each in `signoff/pending` with its figure (run 017, without the ECO):
-- Hold -19.9 ps at FF (115 endpoints), -5.1 ps at TT and -7.1 ps at SS. The
-  route stage now repairs hold on the global routes (-1.7 ps there), and the
-  extraction read -20.5 ps against -139.6 ps in run 016. The worst paths end
-  on three bank gates at the east end of the macro row, which hang on one
-  clock trunk net along the row and arrive 55 to 59 ps later routed than on
-  the tree's estimate. The ECO's repairs reached +4.2 ps before its route.
-- Clock slew 173.7 ps at TT on 197 pins, without the ECO's leaf split.
-- Signal slew: 8 pins over 320 ps at SS, on that same clock trunk; 4 at TT
-  and FF.
+Open, each in `signoff/pending` with its figure (run 020, without the ECO):
+- Hold -12.2 ps at FF (39 endpoints, scan inputs of registers behind the
+  crossbar and spectrum banks), -4.9 ps at TT and -17.6 ps at SS (`scan_in[10]`
+  to `u_peak/state[2]_reg/SI`). The route stage read +4.7 ps at FF on the
+  global routes after its repair with a 10 ps margin, and -12.4 ps on its
+  extraction: the margin has to cover a gap of about 17 ps, or the repair has
+  to read an extraction. The SS miss is worse than run 017's (-7.1 ps); the
+  clock stage put repeaters on two of `u_peak`'s trunk nets, which delays its
+  registers' clock, and the path has not been traced further.
+- Clock slew 90.7 ps at TT on 5 pins (run 017: 173.7 ps on 197), leaves of
+  `u_work_a_0`'s port registers, which the clock stage's global routes read
+  at 38.2 ps or less.
+- Signal slew: 9 pins over 320 ps at SS, worst 0.336 ns, on signal nets that
+  the route stage's repair read within its margin on the global routes; the
+  macro-row clock trunk of run 017 is no longer among them.
+- The routed clock skew grew from 146.6 ps (run 017) to 194.0 ps at SS with
+  the trunk repeaters, though port skew still passes.
 - The ECO cannot close these misses on this block: three ECO routes (runs
-  017, 018 and 019) did not finish. An incremental detailed route here costs
-  about 40 minutes a pass whatever the change (129 nets in run 019), and
-  stopped in its third pass with DRT-1231 on registers that the ECO had not
-  changed. The leaf split, the hold margin and the trunk repeaters have to
-  move into the tree and route stages, ahead of the one detailed route.
-- Run 018's routed clock leaves in the macro row are 2.5 to 4.9 times
-  longer than the half-perimeter of their pins (a leaf in `u_spectrum_2`:
-  32.3 um of pins, 157.2 um of wire), and all 31 leaves over 60 ps at TT
-  routed read 13 to 36 ps on the tree stage's estimate, so no split
-  threshold on that estimate finds them. A fresh global route of the tree
-  marks 26 of them over 40 ps at TT, which places the leaf fix in the route
-  stage, before the detailed route; that change has not been made or run
-  (`runs/019_two_phase_eco.rst`).
+  017, 018 and 019) did not finish, and it is off by default (`ECO ?= 0`).
+- Run 020 took its stages up to the clock tree from run 018's build by their
+  stamps; a run from an empty build on one commit is still to be made.
 
-The figures in this file come from run 017 unless a row names another run.
+The figures in this file come from run 020 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -130,7 +119,7 @@ Known weaknesses, listed and not yet fixed:
   paths unbounded.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 84,136 instances routed (run 017) against the plan's
+- The block is 83,092 instances routed (run 020) against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
 - The clock tree is balanced on the placement estimate (91.4 ps of skew at
   SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
