@@ -196,7 +196,7 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 |---|---|
 | `make test` | The test command that CI runs: sign-off lock, design, bench, coverage and mutants on the RTL, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitching, repair and detailed placement |
-| `make cts`, `make route`, `make eco` | The clock tree with its clock report, routing, and the timing ECO on the routed database |
+| `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the timing ECO on the routed database (off unless `ECO=1`) |
 | `make views` | The hand-off views from the final database in `build/nantong_acq/views/`: GDS, the abstract with the reserved M7 bands open, netlist, the SDC of each mode, and timing models and parasitics at SS, TT and FF. It fails when the abstract check fails |
 | `make abstract-check`, `make views-check` | The abstract against the reserved M7 bands and M7 metal of the final database, and each timing model against flat timing of the routed block at SS, TT and FF |
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
