@@ -94,20 +94,30 @@ The verdict
 
 The routed clock (``final_clock_report.txt``, SS, min / max / mean / skew):
 ``clk`` over its 8,947 registers 430.2 / 624.2 / 477.9 / 194.0 ps, against
-433.4 / 580.0 / 479.6 / 146.6 ps in run 017. The repeaters add a level on the
-trunks that got them (``u_peak``'s, ``clk_fft_regs``' and the macro row's),
-and the skew grew by 47 ps; port skew still passes at every corner.
+433.4 / 580.0 / 479.6 / 146.6 ps in run 017; port skew still passes at every
+corner. The latest branch is ``u_spectrum_1/_546_`` (128 registers, 544.8 /
+624.2 / 568.4 / 79.4 ps at SS), a bank gate of the macro row; the other
+spectrum banks' gates reach 551.9 to 555.1 ps. The repeaters add a level on
+the trunks that got them (``u_peak``'s, ``clk_fft_regs``' and the macro
+row's); how much of the 47 ps of added skew they explain was not read.
 
 What is left, and what it points to (not yet tried)
 ---------------------------------------------------
 
 * Hold at SS on ``scan_in[10]`` to ``u_peak/state[2]_reg/SI`` (-17.6 ps) is
-  worse than in run 017 (-7.1 ps at SS). Repeaters were put on two of
-  ``u_peak``'s trunk nets, which makes its registers' clock later; the path
-  was not traced further in this run.
+  worse than in run 017 (-7.1 ps at SS). From signoff's SS report: the input
+  delay counts from the port registers' mean clock arrival (415.0 ps), the
+  data reaches ``SI`` at 490.8 ps through the port's input buffer alone, and
+  the register is clocked at 496.2 ps through ``u_gate_peak``'s chain of ten
+  delay buffers (``delaybuf_179_clk`` to ``delaybuf_188_clk``) and two
+  balance pads. No repeater of the clock stage is on that clock path. The
+  route stage's hold repair had SS loaded and left the path; why was not
+  traced.
 * Hold at FF: the route stage's margin needs to cover the 17 ps gap seen
-  here, or the hold repair should run on an extraction. The 39 endpoints are
-  scan inputs (``SI``) of registers behind the crossbar and spectrum banks.
+  here, or the hold repair should run on an extraction. The ten paths that
+  signoff's FF report lists are crossbar to spectrum-bank registers
+  (``u_crossbar/upper_pair[108]_reg`` to ``u_spectrum_1/rdata[92]_reg``),
+  FFT to ``u_work_b_1`` port address registers, and paths inside ``u_ring``.
 * Clock slew: five pins on the leaves of ``u_work_a_0``'s port registers read
   up to 90.7 ps routed, where the stage's global routes read every sink at
   38.2 ps or less.

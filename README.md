@@ -79,14 +79,17 @@ in run 015; RC-4 rests on run 015's and was routed in run 017. The outline in us
 track triples wide), is the frozen one.
 
 Open, each in `signoff/pending` with its figure (run 020, without the ECO):
-- Hold -12.2 ps at FF (39 endpoints, scan inputs of registers behind the
-  crossbar and spectrum banks), -4.9 ps at TT and -17.6 ps at SS (`scan_in[10]`
-  to `u_peak/state[2]_reg/SI`). The route stage read +4.7 ps at FF on the
+- Hold -12.2 ps at FF (39 endpoints; the ten reported are crossbar to
+  spectrum-bank registers, FFT to work-bank port registers and paths inside
+  `u_ring`), -4.9 ps at TT and -17.6 ps at SS (`scan_in[10]` to
+  `u_peak/state[2]_reg/SI`). The route stage read +4.7 ps at FF on the
   global routes after its repair with a 10 ps margin, and -12.4 ps on its
   extraction: the margin has to cover a gap of about 17 ps, or the repair has
-  to read an extraction. The SS miss is worse than run 017's (-7.1 ps); the
-  clock stage put repeaters on two of `u_peak`'s trunk nets, which delays its
-  registers' clock, and the path has not been traced further.
+  to read an extraction. In the SS miss the input delay counts from the port
+  registers' mean clock arrival (415.0 ps at SS), and the capture register is
+  clocked at 496.2 ps through `u_gate_peak`'s chain of ten delay buffers and
+  two balance pads, with only the port's input buffer on the data side. The
+  route stage's hold repair, with SS loaded, left it; why was not traced.
 - Clock slew 90.7 ps at TT on 5 pins (run 017: 173.7 ps on 197), leaves of
   `u_work_a_0`'s port registers, which the clock stage's global routes read
   at 38.2 ps or less.
