@@ -15,8 +15,11 @@
 #   - gives each trunk net (a driver with buffers among its loads) whose worst sink reads over TRUNK_SLEW
 #     a repeater chain to each of its sink clusters farther than TRUNK_REACH from the driver, one repeater
 #     every TRUNK_REACH along the way, so that no wire segment is longer than that.
-# The new cells are legalized and their nets routed again incrementally, and the next round measures
-# again. The route stage then routes everything anew from this database.
+# The new cells are legalized, the whole block is routed globally anew, as the route stage will route it,
+# and the next round measures again. In run 020 each round routed only the changed nets again: the last
+# round read no sink over 60 ps at TT (worst 38.2 ps), but the route stage's fresh global route of the same
+# database read 149.1 ps on clknet_4_14__leaf_u_spectrum_2/_271_ and 51.5 ps on the leaf of run 020's
+# routed clock slew miss (clknet_4_11__leaf_u_work_a_0/_272_, 90.7 ps after the detailed route).
 #
 # Reads cts.odb; writes clock_routes.odb and clock_routes_report.txt.
 
@@ -235,7 +238,6 @@ lassign [measure before] leaves trunks line
 set lines [list $line]
 
 for {set round 1} {$round <= $ROUNDS && ([llength $leaves] || [llength $trunks])} {incr round} {
-    global_route -start_incremental
     set copies 0
     set repeaters 0
     foreach net $trunks {
@@ -247,7 +249,8 @@ for {set round 1} {$round <= $ROUNDS && ([llength $leaves] || [llength $trunks])
     }
     detailed_placement
     check_placement
-    global_route -end_incremental -allow_congestion
+    pin_access
+    global_route -allow_congestion
     estimate_parasitics -global_routing
     lassign [measure "round $round"] leaves trunks line
     lappend lines [format "%s (%d leaf copies, %d trunk repeaters added)" $line $copies $repeaters]

@@ -86,12 +86,15 @@ set overflow [route_globally]
 # extraction (-206.5 against -139.6 ps at ff), but in run 018, repaired here without margin, they read
 # -6.7 ps at ff where the extraction read -19.6 ps: the late macro-row branches that the global routes
 # did not see. With those clock nets fixed before this stage, hold is repaired here with a margin of
-# HOLD_MARGIN ps, and no ECO route follows (the ECO's detailed route did not finish in runs 018 and 019).
+# ::hold_margin ps, and no ECO route follows (the ECO's detailed route did not finish in runs 018 and 019).
 estimate_parasitics -global_routing
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
-set ::hold_margin 10.0
+# The margin covers the difference between the global routes and the extraction. In run 020, repaired
+# with 10 ps, the global routes read +4.7 ps at ff and the extraction -12.4 ps at ff (signoff: -12.2 ps at
+# FF, -17.6 ps at SS on one input-port path), a gap of about 17 ps at ff and 22 ps at ss; 25 ps covers both.
+set ::hold_margin 25.0
 puts "route: hold repaired with a margin of $::hold_margin ps"
 # Buffer removal is left out: on the tree of commit b64fe40, repair_timing stopped at its first move with
 # GRT-0229 (an edge usage of 65535, an underflow in the incremental router), also with repair_design in an
@@ -104,7 +107,10 @@ puts "route: hold repaired with a margin of $::hold_margin ps"
 # -18.4 ps after its own legalization and incremental route (a scratch run on run 015's route_grt.odb).
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 15 -cap_margin 15
+    # The slew margin is 30%: with 15% the global routes read no slew violation in run 020, and the
+    # extraction read 9 signal pins over the 320 ps limit at SS (worst 336 ps, 24% over their global-route
+    # figure at 272 ps or below), on scan flip-flop outputs and long nets beside the macro row.
+    repair_design -slew_margin 30 -cap_margin 15
     if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal
     }
