@@ -10,19 +10,23 @@ reports. This guide tells you what you need to place, connect, feed and time
 the block on the chip. What the block does at its ports is in the interface
 document, and its function in the specification.
 
-Every figure here names the run that made it. Unless a sentence says
-otherwise it comes from run 013, ``make signoff`` from an empty build folder
-on commit a9c222a, whose verdict is SIGNOFF OPEN: the block is not signed
-off, and its open items (setup and recovery at SS, hold in both modes, port
-skew, signal slew and one reserved-band finding) stand in ``signoff/pending``
-with their figures. The release run will replace these figures.
+Every figure here names the run that made it. Each table of figures names
+its run in its title, and ``make integration-tables`` writes these tables
+anew from a finished build folder (see `Updating the figures`_). A figure in a
+sentence comes from run 020 unless the sentence names another run. Run 020 is
+``make signoff`` on commit 4218556, in a build folder that still held the
+stages of run 018 up to the clock tree, whose inputs had not changed. Its
+verdict is SIGNOFF OPEN, so the block is not signed off. Its open items (hold
+in both modes, clock slew at TT and signal slew at SS) stand in
+``signoff/pending`` with their figures. The release run will replace these
+figures.
 
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1, run
-013). Its origin is the lower left corner, and in its own orientation (R0)
-north is +y. The core area is 272.592 x 168.480 um. Eight of the ten macros
+The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1), and
+its core area is 272.592 x 168.480 um (run 020). Its origin is the lower left
+corner, and in its own orientation (R0) north is +y. Eight of the ten macros
 stand in a row along the south edge, and the two macros of the code store sit
 in the logic of the north band, under the code pins.
 
@@ -45,10 +49,12 @@ Every signal pin is a rectangle of 0.024 x 0.384 um flush with its edge: on
 M5 at the north edge, with its centre at y = 172.968 um, and on M4 at the
 west edge, with its centre at x = 0.192 um. The south and east edges have no
 signal pins. The table gives the centres of the first and last pin of each
-group as run 013's ``final.def`` places them. The abstract LEF and the DEF
-give every pin exactly.
+group as the ``final.def`` of its run places them. The abstract LEF and the
+DEF give every pin exactly.
 
-.. list-table:: Signal pins, run 013
+.. begin generated table: signal-pins (flow/integration_tables.py)
+
+.. list-table:: Signal pins, run 020 (commit 4218556)
    :header-rows: 1
    :widths: 22 8 8 8 30 24
 
@@ -179,15 +185,19 @@ give every pin exactly.
      - x = 157.836 to 242.652
      - about 1.35
 
+.. end generated table: signal-pins
+
 The block was timed with a BUFx2 cell driving every input and 10 fF on every
 output, and each port has a buffer and a register next to its pin. Keep your
 drivers and loads within those.
 
-The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.9 um
-wide. On each layer the two nets alternate every 3 um, so each net has a
-strap every 6 um.
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which
+are 1.9 um wide in run 020. On each layer the two nets alternate, and the
+table gives the number and centres of each net's straps.
 
-.. list-table:: Supply pins, run 013
+.. begin generated table: supply-pins (flow/integration_tables.py)
+
+.. list-table:: Supply pins, run 020 (commit 4218556)
    :header-rows: 1
 
    * - Pin
@@ -216,21 +226,25 @@ strap every 6 um.
      - y = 3.160 to 165.160
      - x = 2.210 to 274.110
 
+.. end generated table: supply-pins
+
 Routing over the block
 ----------------------
 
-M7 is vertical, with 4,329 tracks at a 0.064 um pitch from x = 0.016 um.
-The tracks are counted from the west edge in periods of 150 (9.6 um). The
-first 50 tracks of every period are reserved for your front-end control and
-tracking buses, and the final partial period of 129 tracks reserves its first
-43. That makes 1,443 of the 4,329 tracks (33.3%) in 29 bands that cross the
-block from south to north. The block puts no metal of any kind in them:
-no wire, via, strap, pin or fill. Each band covers the metal of its tracks, from
-half a wire width (0.016 um) before its first track to half a wire width
-after its last, as ``flow/check_m7.py`` and ``flow/check_floorplan.py``
-compute them.
+M7 is vertical, and its tracks are counted from the west edge in periods of
+150 (9.6 um). The first 50 tracks of every period are reserved for your
+front-end control and tracking buses, and the final partial period reserves
+its first third. In run 020 the block has 4,329 M7 tracks at a 0.064 um pitch
+from x = 0.016 um, and 1,443 of them (33.3%) are reserved, in the 29 bands of
+the table that cross the block from south to north. The block puts no metal
+of any kind in them: no wire, via, strap, pin or fill. Each band covers the
+metal of its tracks, from half a wire width (0.016 um) before its first track
+to half a wire width after its last, as ``flow/check_m7.py`` and
+``flow/check_floorplan.py`` compute them.
 
-.. list-table:: Reserved M7 bands, run 013
+.. begin generated table: m7-bands (flow/integration_tables.py)
+
+.. list-table:: Reserved M7 bands, run 020 (commit 4218556)
    :header-rows: 1
 
    * - Band
@@ -246,20 +260,16 @@ compute them.
      - 268.800
      - 271.520
 
-The bands are thus 0 to 3.168 um, 9.600 to 12.768 um, 19.200 to 22.368 um and
-so on to 259.200 to 262.368 um, and then 268.800 to 271.520 um. The free
-6.432 um between two bands hold the block's own M7 signal wires and one VDD
-and one VSS strap 0.544 um wide. Over the block, your signal wiring uses the
-reserved M7 bands only.
+.. end generated table: m7-bands
+
+The free 6.432 um between two bands hold the block's own M7 signal wires and,
+in run 020, one VDD and one VSS strap 0.544 um wide. Over the block, your
+signal wiring uses the reserved M7 bands only.
 
 ``make m7-check`` found no metal on a reserved track, and no signal metal on M8
-or M9, on run 013's final database. ``flow/check_floorplan.py`` found one M7
-shape of net15188 at x = 143.76 um that reaches into the band starting at
-144.000 um. It is a router patch on a wire at x = 143.888 um, which the check
-widens to two pitches either side because the Python binding gives no patch
-offsets. ``check_m7.py``, which reads the patch's rectangle, finds nothing
-there. Whether the patch itself reaches the band was not measured, so the
-finding stays open in ``signoff/pending``.
+or M9, on run 020's final database. ``flow/check_floorplan.py``, which reads
+every router patch at its own rectangle, found no M7 metal in the reserved
+bands of that database either.
 
 The abstract leaves the bands open on M7, and `Placing the block`_ gives
 the rules that keep them on your tracks.
@@ -267,11 +277,10 @@ the rules that keep them on your tracks.
 Power grid and IR drop
 ----------------------
 
-The block's grid has M1 and M2 rails along the rows, M5 and M6 straps every
-5.4 um, the M7 straps of the free bands, and a mesh of M8 and M9 straps 1.9 um
-wide every 3 um, ``VDD`` and ``VSS`` alternating. The macros take their M4
-supply stripes up through the M5 straps that cross them. The supply is
-0.70 V at TT.
+The block's grid has M1 and M2 rails along the rows, M5 and M6 straps of each
+net every 5.4 um, the M7 straps between the bands, and the mesh of M8 and M9
+straps that `Pins`_ describes. The macros take their M4 supply stripes up
+through the M5 straps that cross them. The supply is 0.70 V at TT.
 
 The IR analysis assumes bumps on a 50 um checkerboard centred on the block,
 with a ``VDD`` bump at the centre. Each bump is fed either at every crossing
@@ -308,40 +317,50 @@ nets at these places relative to the block.
      - VDD
      - VSS
 
-Full load is the sustained search as ``signoff`` signs it off, 95.4 mW at TT
-(136 mA at 0.70 V). It counts each macro at its Liberty power plus the
-requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate (see
-`Power`_).
+Full load is the sustained search as ``signoff`` signs it off, 96.3 mW at TT
+in run 020 (138 mA at 0.70 V). It counts each macro at its Liberty power plus
+the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
+(see `Power`_).
 
-.. list-table:: Static drop at full load, run 013
+.. begin generated table: ir-drop (flow/integration_tables.py)
+
+.. list-table:: Static drop at full load, run 020 (commit 4218556)
    :header-rows: 1
+   :widths: 24 14 14 20 16 12
 
    * - Feed
      - VDD
      - VSS
      - Source
+     - Share of the 3% at 1.25 times full load, worse rail
+     - Left to the levels above
    * - Under each pad (124 ``VDD`` and 128 ``VSS`` points)
-     - 1.08% (7.5 mV)
-     - 1.30% (9.1 mV)
+     - 1.07% (7.5 mV)
+     - 1.31% (9.2 mV)
      - ``signoff`` ir
+     - 55% on ``VSS``
+     - 1.36%
    * - One point a bump (7 ``VDD`` and 8 ``VSS`` points)
-     - 2.04% (14.3 mV)
-     - 2.06% (14.4 mV)
+     - 2.05% (14.3 mV)
+     - 2.09% (14.7 mV)
      - ``signoff`` ir on the configuration of ``flow/one_point_sources.py``
+     - 87% on ``VSS``
+     - 0.38%
 
-Both feeds give their worst ``VDD`` drop at the macro ``u_spectrum_0/u_macro``
-(10.52, 44.064 um) and their worst ``VSS`` drop at a clock buffer of
-``u_code_0`` (105.786, 170.640 um).
+.. end generated table: ir-drop
+
+In run 020 both feeds give their worst ``VDD`` drop at the macro
+``u_spectrum_0/u_macro`` (10.52, 44.064 um) and their worst ``VSS`` drop at a
+clock buffer of ``u_code_0`` (105.786, 170.640 um).
 
 The requirement is at most 3% on each rail at 1.25 times full load. No run at
 1.25 times full load was made. The project holds the block to 2.4% at full
 load instead, which equals 3% at 1.25 times if the drop grows in proportion
-to the load, as a static drop on a fixed grid does. On that assumption the
-block uses 54% of the 3% on ``VSS``, the worse rail, fed under the pads (45%
-on ``VDD``) and leaves 46% of it, 1.37% at 1.25 times full load, to the levels
-above. Fed at one point a bump it uses 86% on ``VSS`` and leaves 14%, 0.42%.
-Because the drops of the levels add, your package and chip grid must stay
-within that remainder.
+to the load, as a static drop on a fixed grid does. The last two columns of
+the table rest on that assumption. They give the share of the 3% that the
+block uses on its worse rail, and the drop at 1.25 times full load that it
+leaves to the levels above. Because the drops of the levels add, your package
+and chip grid must stay within that remainder.
 
 Clocks
 ------
@@ -352,44 +371,55 @@ the root of the ``clk`` tree. The tree's insertion delay is part of the
 block, and the clock reaches the registers hundreds of picoseconds after the
 pin.
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps), run 013
+.. begin generated table: insertion-delay (flow/integration_tables.py)
+
+.. list-table:: Insertion delay from the clock pin to the registers (ps), run 020 (commit 4218556)
    :header-rows: 1
 
    * - Clock
+     - Sinks
      - Corner
      - Clock report, min / mean / max
      - Timing model, min / max
    * - ``clk``
+     - 8,947
      - SS
-     - 340.5 / 428.4 / 575.7
-     - 299.1 / 576.3
+     - 430.2 / 477.9 / 624.2
+     - 297.5 / 621.3
    * - ``clk``
+     - 8,947
      - TT
      - not reported
-     - 224.0 / 451.2
+     - 233.5 / 471.3
    * - ``clk``
+     - 8,947
      - FF
-     - 173.8 / 221.2 / 322.2
-     - 181.4 / 380.2
+     - 217.3 / 245.0 / 331.9
+     - 197.6 / 389.3
    * - ``ring_clk``
+     - 140
      - SS
-     - 344.0 / 355.7 / 399.6
-     - 314.1 / 418.4
+     - 428.0 / 451.7 / 484.6
+     - 393.9 / 511.9
    * - ``ring_clk``
+     - 140
      - TT
      - not reported
-     - 237.4 / 313.9
+     - 294.4 / 377.6
    * - ``ring_clk``
+     - 140
      - FF
-     - 182.7 / 188.5 / 222.0
-     - 193.3 / 255.3
+     - 225.0 / 238.0 / 265.5
+     - 236.9 / 302.3
+
+.. end generated table: insertion-delay
 
 The clock report is ``final_clock_report.txt`` of ``make final-clock-report``
 on the final database with extracted parasitics. It gives the late arrival at
-SS and the early one at FF over all 8,787 ``clk`` and 140 ``ring_clk`` sinks,
-and it has no TT column. The timing model columns are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty views,
-the earliest and latest over rise and fall.
+SS and the early one at FF over all sinks of each clock, and it has no TT
+column. The timing model columns are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty views, the earliest and latest
+over rise and fall.
 
 Port budgets count from the mean clock arrival at the block's port registers,
 not from the clock pin. An input delay of 380 ps thus means that your logic
@@ -398,10 +428,9 @@ deliver it at most 380 ps after that edge. An output delay of 480 ps means
 that the block drives the output by 480 ps before the next edge and leaves
 you those 480 ps to your capturing register. Clock your launching and
 capturing registers with the block's port registers, that is about the
-block's insertion delay after its clock pin. Seen at the pin, an input must
-hold for a long time after the edge: the SS timing model gives ``smp_valid``
-a hold time of 253.6 ps and a setup time of -143.7 ps at the ``clk`` pin
-(see `Timing models`_).
+block's insertion delay after its clock pin. Seen at the pin, an input of
+``clk`` therefore has a long hold time and a negative setup time, which
+`Timing models`_ gives for each input.
 
 .. list-table:: Port budgets, from ``constraints/func.sdc`` and ``constraints/shift.sdc``
    :header-rows: 1
@@ -440,9 +469,15 @@ on cells and wires, and 10% either way on the fakeram macros, whose Liberty
 is typical only. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis. The assertion of ``rst_n`` is bounded to two core periods
 (the reason is in the specification, Clocks, resets and modes) and has no
-hold check. The port registers are meant to lie within 48.8 ps (5% of
-the period) of their mean, but run 013 has them within 60.8 ps at SS (11 of
-185 over) and 66.2 ps at FF (1 over). That skew is open.
+hold check. The port registers of ``clk`` must lie within 48.8 ps (5% of
+the period) of their mean. In run 020 they lie within 43.6 ps at SS,
+31.4 ps at TT and 24.4 ps at FF, and none of the 185 is outside.
+
+In run 020 setup is met at every corner, with 0.17 ps of slack at SS. Hold is
+open in both modes, with the same worst paths in each. It misses by 17.6 ps
+at SS and by 4.9 ps at TT from ``scan_in[10]`` to ``u_peak/state[2]_reg/SI``,
+and by 12.2 ps at FF from ``u_crossbar/upper_pair[108]_reg`` to
+``u_spectrum_1/rdata[92]_reg/SI``.
 
 Resets
 ------
@@ -457,8 +492,8 @@ interface document gives what each does at the ports.
   The core then asks the ring for its configuration again. With the ring
   configured, the block is enabled again within about five ring periods of
   the release. The block times ``rst_n`` with the 488 ps budget of the port
-  table. The recovery check of the synchronizer fails by 16.5 ps at SS
-  in run 013.
+  table. The recovery check of the synchronizer is met at every corner of
+  run 020, with 972.0 ps of slack at SS.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
   synchronous to ``ring_clk`` within the 8 ns budget. The segment resets on
   the first edge at which it is low, drives ``ring_so`` low while it is low,
@@ -480,28 +515,35 @@ QN output, so every stage inverts. Where a chain passes between ``clk`` and
 ``ring_clk`` flip-flops it has a DLLx1 lockup latch, and both scan ports of
 every chain meet ``clk`` flip-flops.
 
-.. list-table:: Scan chains, run 013 (``scan_chains.txt`` of ``flow/scan_stitch.tcl``)
+.. begin generated table: scan-chains (flow/integration_tables.py)
+
+.. list-table:: Scan chains, run 020 (commit 4218556), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
    :header-rows: 1
 
    * - Chains
      - Flip-flops each
      - Lockup latches each
    * - 0, 1
-     - 557
+     - 567
      - 2
    * - 6
-     - 558
+     - 568
      - 2
    * - 2, 4, 5, 7, 8, 10, 11, 13, 14
-     - 557
+     - 567
      - 0
    * - 3, 9, 12, 15
-     - 558
+     - 568
      - 0
+   * - Total of the 16 chains
+     - 9,077
+     - 6
 
-The chains hold 8,917 flip-flops and 6 lockup latches. A full load or unload
-takes 558 shift cycles, 5.58 us at 100 MHz. ``make shift-sim`` flushed all 16
-chains on the routed netlist of run 013, without delays.
+.. end generated table: scan-chains
+
+A full load or unload takes as many shift cycles as the longest chain has
+flip-flops, at 10 ns a cycle. ``make shift-sim`` flushed all 16 chains on the
+routed netlist of run 020, without delays.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -529,9 +571,8 @@ and ``scan_en`` low the block works as in function, except that ``rst_n``
 drives the core reset directly. How long ``scan_en`` and ``test_mode`` must
 hold their capture values before a capture edge is given by the test
 protocol of the specification's Test section, and this guide will repeat it
-once that protocol is written. Shift hold is open in run 013: -16.6 ps at FF
-and -8.8 ps at TT, on paths from ``ring_clk`` to ``clk`` registers inside
-``u_ring``.
+once that protocol is written. The hold misses of `Clocks`_ apply to the
+shift mode as well.
 
 Register ring
 -------------
@@ -562,26 +603,27 @@ requirements: idle (configured, no burst), live capture (one sample beat
 every 2,000 cycles) and sustained search (one snapshot, ten hypotheses).
 ``make power-table`` writes it with ``flow/power_table.py`` from the
 ``signoff`` power runs of ``make signoff`` and checks that its parts add up
-to each run's totals. The row of the macros scaled by their access rate is to
-be filled from the access rates that the testbench will measure. Until then,
-the macros have no figure for their real access.
+to each run's totals. The row of the macros scaled by their access rate
+multiplies each macro's requirement figure by the share of cycles in which
+its chip enable is high, which the testbench counts over the power window of
+each run.
 
 .. include:: power_table.rst
 
-The standard cells meet the requirements' ratios: idle and live capture each
-take 9.2% of the sustained search's standard-cell power, against 12% and 18%
-(``make power-ratios``). The idle and capture runs read almost the same
-standard-cell power, and the capture run's own activity has not been looked
-into.
+In run 020 the standard cells meet the requirements' ratios of 12% in idle
+and 18% in live capture, as the row of the standard cells against the
+sustained search shows and ``make power-ratios`` checks. The idle and capture
+runs read almost the same standard-cell power, and the capture run's own
+activity has not been looked into.
 
 The macro figures of the sign-off are not measured access. ``signoff`` adds
 each macro's requirement figure at full access to its Liberty power in every
 workload, idle too. The fakeram Liberty itself gives the clock pin 1.345 pJ on
 every rising and every falling edge, whatever ``ce_in`` does, and 128.9 uW of
 leakage, so each macro draws 2.88 mW at 1.024 GHz even when it is never
-accessed. The macros therefore read 65.8 mW in idle, 28.8 mW from the model
-and 37.0 mW from the requirements' figures, and the whole block reads
-68.5 mW, 72% of its 95.4 mW in the sustained search.
+accessed. The two macro rows that the sign-off adds up, by Liberty and at full
+access, therefore change little between the workloads, and in idle they make
+up most of the block's power as signed off.
 
 .. list-table:: One macro at 1.024 GHz, the model and the requirements side by side
    :header-rows: 1
@@ -589,15 +631,20 @@ and 37.0 mW from the requirements' figures, and the whole block reads
    * - Macro
      - Liberty model, any access rate
      - Requirements, full access
-     - Requirements, scaled by access rate
+     - Requirements, scaled by access rate in the sustained search, run 020
    * - fakeram_256x128 (8 instances)
      - 2.88 mW
      - 4.0 mW
-     - to be filled
+     - 0.27 mW in each spectrum bank (6.8% of cycles), 1.63 mW in each work
+       buffer (40.8%)
    * - fakeram_256x64 (2 instances)
      - 2.88 mW
      - 2.5 mW
-     - to be filled
+     - 0.17 mW (6.8%)
+
+In run 020 no macro is accessed in the power window of the idle run, and in
+live capture only ``u_spectrum_0`` and ``u_spectrum_1`` are, in 0.05% of
+cycles.
 
 The IR analysis takes the macros as the sign-off power does, the Liberty
 power and the full-access figure together, which is more than either figure
@@ -635,8 +682,8 @@ written in the ``func`` mode only.
    * - ``nantong_acq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - Extracted from the final database with the kit's one set of
-       extraction rules, with the hierarchy divider ``/``. In run 013 the
-       three files differ only in their header.
+       extraction rules, with the hierarchy divider ``/``. In run 020 the
+       three files differ only in the date line of their header.
    * - ``nantong_acq.v``
      - netlist
      - A copy of ``final.v``, the routed netlist with scan, without the
@@ -672,24 +719,27 @@ and you cannot apply them at the top.
 of them failing on bad inputs (``tests/test_check_abstract.sh`` and
 ``tests/test_check_views.sh``).
 
-The views that this section describes were written by ``make views`` from
-run 013's final database, in a build folder of their own, after run 013.
-Run 013's own views held the tool's abstract and one SDC file. Their timing
-models and functional constraints equal those described here apart from the
-model header and the file name.
+The views that this section describes are those of run 020. ``make signoff``
+wrote them through its prerequisite ``make views``, which checks the abstract
+as it writes it (``abstract_check.log`` in the build folder). ``make signoff``
+then ran ``make abstract-check`` and ``make views-check`` among its own
+checks, and the model check left its logs and comparisons in
+``views_check/``.
 
 Abstract
 ~~~~~~~~
 
-The abstract is a ``CLASS BLOCK`` macro of 277.056 x 173.160 um
-(``FOREIGN nantong_acq 0 0``) with the 207 signal pins of `Pins`_ and the
-supply pins ``VDD`` and ``VSS``. ``flow/abstract_lef.py`` writes it from the
+The abstract is a ``CLASS BLOCK`` macro of the block's outline (``FOREIGN
+nantong_acq 0 0``) with the signal pins of `Pins`_ and the supply pins
+``VDD`` and ``VSS``. ``flow/abstract_lef.py`` writes it from the
 abstract of ``write_abstract_lef -bloat_occupied_layers``. It keeps the
 tool's pins and implant layers, replaces the metal obstructions by those of
 the table, and adds the M8 straps to the supply pins, because the tool writes
 only the M9 straps as pins.
 
-.. list-table:: Obstructions of the abstract, run 013
+.. begin generated table: abstract-obstructions (flow/integration_tables.py)
+
+.. list-table:: Obstructions of the abstract, run 020 (commit 4218556)
    :header-rows: 1
    :widths: 25 75
 
@@ -706,25 +756,27 @@ only the M9 straps as pins.
    * - LVTN, LVTP, SLVTN, SLVTP
      - x = 0 to 274.752 um over the full height, as the tool writes them.
 
+.. end generated table: abstract-obstructions
+
 Each M7 obstruction covers the metal of the block's own tracks and stands
 one M7 spacing (0.032 um) clear of the next band, so a wire of yours on the
 outer track of a band is legal against it. The header comments of the LEF
 list the 29 bands of `Routing over the block`_, one a line
 (``# M7 reserved band LOW HIGH``).
 
-``make abstract-check`` passes on this abstract and run 013's final database.
+``make abstract-check`` passes on this abstract and run 020's final database.
 The bands that the abstract states are those of the database's M7 tracks, no
 M7 obstruction reaches into a band, M1 to M6 are obstructed over the whole
-outline, and all 4,551 M7 shapes of the database (wires, vias, router
+outline, and all 4,768 M7 shapes of the database (wires, vias, router
 patches, straps and their vias) lie under the M7 obstruction. The supply pins
 have shapes on M8 and M9, and no signal pin lies on M8, M9 or in a band.
 
-Run 013's own abstract came straight from the tool, with one obstruction
-from x = 0 to 274.752 um over the full height on every layer from M1 to M9.
-It covers every reserved band and the supply straps, and leaves a strip
-2.304 um wide along the east edge open on M1 to M6. The check fails it on 12 items, which
-``tests/test_check_abstract.sh`` keeps as its case ``stock_bloat``. Do not
-use that abstract.
+The tool's own abstract, ``views_abstract_bloated.lef`` in the build folder,
+has one obstruction from x = 0 to 274.752 um over the full height on every
+layer from M1 to M9. It covers every reserved band and the supply straps, and
+leaves a strip 2.304 um wide along the east edge open on M1 to M6. The check
+fails it on 12 items in run 020, and ``tests/test_check_abstract.sh`` keeps it
+as its case ``stock_bloat``. Do not use that abstract.
 
 Placing the block
 ~~~~~~~~~~~~~~~~~
@@ -757,7 +809,9 @@ always zero and are driven by tie cells, so they have no arcs.
 ``scan_en`` and ``test_mode`` have none either, because ``func`` holds them
 at 0.
 
-.. list-table:: Setup and hold of the inputs in the timing models (ps), run 013
+.. begin generated table: input-timing (flow/integration_tables.py)
+
+.. list-table:: Setup and hold of the inputs in the timing models (ps), run 020 (commit 4218556)
    :header-rows: 1
 
    * - Inputs
@@ -767,41 +821,45 @@ at 0.
      - FF setup / hold
    * - ``smp_data``
      - ``clk``
-     - -200.3 / 260.3
-     - -162.9 / 202.7
-     - -140.4 / 174.8
+     - -238.7 / 301.3
+     - -193.6 / 233.1
+     - -164.9 / 199.7
    * - ``smp_valid``
      - ``clk``
-     - -143.7 / 253.6
-     - -122.3 / 197.6
-     - -108.4 / 170.3
+     - -176.0 / 281.5
+     - -146.4 / 221.6
+     - -130.8 / 192.6
    * - ``code_data``
      - ``clk``
-     - -123.6 / 281.4
-     - -111.7 / 219.8
-     - -101.7 / 184.1
+     - -263.3 / 335.4
+     - -204.2 / 257.6
+     - -170.9 / 213.7
    * - ``code_valid``
      - ``clk``
-     - -61.5 / 186.3
-     - -61.9 / 146.6
-     - -60.8 / 131.7
+     - -191.1 / 312.4
+     - -152.8 / 238.9
+     - -128.8 / 199.9
    * - ``res_ready``
      - ``clk``
-     - -100.4 / 264.4
-     - -83.1 / 203.2
-     - -71.7 / 167.9
+     - -165.9 / 327.9
+     - -132.1 / 249.1
+     - -109.6 / 205.5
    * - ``scan_in``
      - ``clk``
-     - -164.5 / 304.9
-     - -116.3 / 221.7
-     - -90.9 / 175.3
+     - -271.3 / 383.2
+     - -194.2 / 277.9
+     - -150.0 / 220.5
    * - ``ring_rst_n``, ``ring_si``, ``ring_upd``
      - ``ring_clk``
-     - 101.2 / 217.1
-     - 78.1 / 160.8
-     - 67.3 / 130.1
+     - 57.4 / 348.4
+     - 40.1 / 262.4
+     - 33.4 / 211.7
 
-.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 013
+.. end generated table: input-timing
+
+.. begin generated table: output-timing (flow/integration_tables.py)
+
+.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 020 (commit 4218556)
    :header-rows: 1
 
    * - Outputs
@@ -811,34 +869,36 @@ at 0.
      - FF
    * - ``smp_ready``
      - ``clk``
-     - 675.0
-     - 494.0
-     - 394.8
+     - 805.9
+     - 591.1
+     - 467.6
    * - ``code_ready``
      - ``clk``
-     - 658.5
-     - 490.0
-     - 394.8
+     - 745.6
+     - 543.0
+     - 426.8
    * - ``res_valid``
      - ``clk``
-     - 656.8
-     - 489.3
-     - 394.4
+     - 744.3
+     - 539.3
+     - 423.6
    * - ``res_data``
      - ``clk``
-     - 618.8
-     - 449.6
-     - 354.9
+     - 631.1
+     - 457.5
+     - 359.6
    * - ``scan_out``
      - ``clk``
-     - 798.8
-     - 609.1
-     - 501.2
+     - 790.3
+     - 585.6
+     - 469.6
    * - ``ring_so``
      - ``ring_clk``
-     - 509.6
-     - 378.1
-     - 302.6
+     - 614.8
+     - 456.6
+     - 365.4
+
+.. end generated table: output-timing
 
 ``make views-check`` holds each model against flat timing of the routed
 block. It times ``final.odb`` with the corner's SPEF and the model's SDC,
@@ -849,7 +909,9 @@ constraints and propagated clocks, and compares each port's setup, hold and
 clock-to-output. Every figure may differ by at most 2 ps, which covers the
 interpolation in the model's load tables and rounding.
 
-.. list-table:: Timing models against flat timing, run 013
+.. begin generated table: model-check (flow/integration_tables.py)
+
+.. list-table:: Timing models against flat timing, run 020 (commit 4218556)
    :header-rows: 1
 
    * - Corner
@@ -862,20 +924,22 @@ interpolation in the model's load tables and rounding.
      - 314
      - 0.00 ps
      - 0.00 ps
-     - 0.92 ps
+     - 0.85 ps
      - PASS
    * - TT
      - 314
      - 0.00 ps
      - 0.00 ps
-     - 0.89 ps
+     - 0.82 ps
      - PASS
    * - FF
      - 314
      - 0.00 ps
      - 0.00 ps
-     - 0.85 ps
+     - 0.81 ps
      - PASS
+
+.. end generated table: model-check
 
 ``tests/test_check_views.sh`` shows the check failing on a model whose
 ``code_valid`` setup arc is shifted by 5 ps, on one without the arc of
@@ -891,7 +955,9 @@ reaches some outputs earlier, as the table shows, so a hold check of yours on
 a path from one of these outputs is optimistic by that amount. Time such
 paths flat, or add that margin.
 
-.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 013
+.. begin generated table: early-outputs (flow/integration_tables.py)
+
+.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 020 (commit 4218556)
    :header-rows: 1
 
    * - Output
@@ -899,63 +965,80 @@ paths flat, or add that margin.
      - TT
      - FF
    * - ``smp_ready``
-     - 106.99
-     - 81.88
-     - 61.68
+     - 138.07
+     - 84.10
+     - 55.61
    * - ``code_ready``
-     - 45.83
-     - 26.24
-     - 14.67
+     - 89.68
+     - 55.62
+     - 38.74
    * - ``res_valid``
-     - 27.67
-     - 22.87
-     - 25.74
+     - 47.16
+     - 29.64
+     - 18.88
    * - ``res_data[54]``, the worst bit of ``res_data``
-     - 25.52
-     - 17.64
-     - 13.23
+     - 25.16
+     - 16.74
+     - 12.23
+   * - ``scan_out[5]``, the worst bit of ``scan_out``
+     - 30.65
+     - 20.83
+     - 15.16
+   * - ``ring_so``
+     - 11.26
+     - 7.77
+     - 5.32
+
+.. end generated table: early-outputs
 
 The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
-the recovery check at the reset synchronizer instead, and that arc lets
-``rst_n`` arrive later than flat timing does. Keep ``rst_n`` within its
-488 ps budget with a constraint of your own. Since the change to a bound
-of two core periods (after run 015), flat timing allows two core periods
-less the block's own delay; the table below is from run 013, with the bound
-of one period.
+the recovery check at the reset synchronizer instead. Since the change to a
+bound of two core periods after run 015, flat timing allows two core periods
+less the block's own delay. In run 020 the model's arc allows an earlier
+arrival than flat timing at every corner, as the table shows, so timing with
+the model is pessimistic for ``rst_n``. The arc still allows a later arrival
+than the 488 ps budget of the port table, so keep ``rst_n`` within that
+budget with a constraint of your own.
 
-.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 013
+.. begin generated table: reset-arrival (flow/integration_tables.py)
+
+.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 020 (commit 4218556)
    :header-rows: 1
 
    * - Corner
      - Flat timing
      - Recovery arc of the model
    * - SS
-     - 889.23
-     - 1,283.27
+     - 1,921.38
+     - 1,438.98
    * - TT
-     - 901.54
-     - 1,205.09
+     - 1,931.04
+     - 1,322.14
    * - FF
-     - 907.35
-     - 1,154.04
+     - 1,936.26
+     - 1,256.02
+
+.. end generated table: reset-arrival
 
 ``fakeram_256x128`` and ``fakeram_256x64`` have one typical Liberty view,
 which is read at every corner. Each model's header marks every arc whose
-paths pass through a macro as a typical-only estimate. At every corner none
-of the worst paths from the inputs and to the outputs passes through a
-macro, so the arcs of the tables above rest on the standard-cell views only.
+paths pass through a macro as a typical-only estimate. In run 020, at every
+corner, none of the worst paths from the inputs and to the outputs passes
+through a macro, so the arcs of the tables above rest on the standard-cell
+views only.
 
 Layout
 ~~~~~~
 
-The GDS holds the top cell ``nantong_acq`` and 138 cells in all, with a
-database unit of 0.00025 um. The kit has no layout for its fakeram macros,
-so their two cells are empty, with no shape and no child. Merge the layout
-of your SRAMs under exactly these cell names, with its origin at the lower
-left corner of the outline of the kit's LEF (``FOREIGN ... 0 0``).
+The GDS of run 020 holds the top cell ``nantong_acq`` and 132 cells in all,
+the two macro cells included, with a database unit of 0.00025 um. The kit has
+no layout for its fakeram macros, so the GDS names their two cells where it
+places them but holds no structure for either. Merge the layout of your SRAMs
+under exactly these cell names, with its origin at the lower left corner of
+the outline of the kit's LEF (``FOREIGN ... 0 0``).
 
-.. list-table:: Empty macro cells in the GDS, run 013
+.. list-table:: Macro cells without layout in the GDS, run 020
    :header-rows: 1
    :widths: 22 18 12 48
 
@@ -980,11 +1063,28 @@ What was not measured
   growing in proportion to the load.
 - The insertion delay at TT in the clock report. Only the timing models give
   it.
-- The macros' access rates in each workload, so their power at the
-  requirements' figures scaled by access is not known yet.
 - The capture timing of ``scan_en`` and ``test_mode``, which waits for the
   specification's test protocol.
 - A placement and routing at the top with the abstract, and timing at the
   top with the models beyond the wrapper of ``make views-check``.
-- ``make views``, ``make abstract-check`` and ``make views-check`` within a
-  ``make signoff`` run. They ran on run 013's database after that run.
+
+Updating the figures
+--------------------
+
+``make integration-tables`` writes every table of figures in this guide, the
+power table included, and the table of placed instances by unit in the
+specification. Give it the run that made the build and, where the build is
+not in ``build/``, the folder that holds its ``nantong_acq/`` and
+``signoff/``::
+
+   make integration-tables INTEGRATION_RUN="run 021 (commit abc1234)" INTEGRATION_BUILD=build
+
+``flow/integration_tables.py`` reads the final DEF, the abstract, the timing
+models, the clock report, the scan chains, the logs and comparisons of
+``make views-check``, the block report and the two ``signoff`` ir runs, and
+``flow/power_table.py`` the three ``signoff`` power runs (see `Power`_). Each
+table lies between a ``.. begin generated table`` and a ``.. end generated
+table`` comment, and the script replaces only what lies between them. It
+fails, naming the file, when a source or a section of it is missing or a line
+cannot be read, and then writes nothing. The sentences around the tables are
+not generated, so check the figures that they quote after each update.

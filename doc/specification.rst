@@ -578,61 +578,63 @@ Placed instances
 ~~~~~~~~~~~~~~~~
 
 The requirements estimate about 50,000 placed instances. The corrected
-planned size is that of the routed block of run 013 after its ECO, 86,384
-placed instances at 2 lanes: 86,374 standard cells and 10 macros, with taps,
-fill and decap left out as ``make block-report`` counts them. The table splits
-them by the top-level instance whose name they carry, beside the plan's split
-and the first synthesis at 4 lanes (run 001, cells before placement). The
-release run will replace the figures of run 013.
+planned size is that of the latest routed block, in the last column of the
+table, with taps, fill and decap left out as ``make block-report`` counts
+them. The table splits the instances by the top-level instance whose name
+they carry, beside the plan's split and the first synthesis at 4 lanes (run
+001, cells before placement). ``make integration-tables`` writes the last
+column from the final DEF of a build, and the release run will replace it.
 
-.. list-table::
+.. begin generated table: placed-instances (flow/integration_tables.py)
+
+.. list-table:: Placed instances by unit
    :header-rows: 1
 
    * - Unit
      - Instances
      - Plan
      - Run 001, 4 lanes
-     - Run 013, 2 lanes
+     - Run 020 (commit 4218556), 2 lanes
    * - Transform engine
      - ``u_fft``
      - 22,000
      - 33,236
-     - 33,321
+     - 33,734
    * - Crossbar
      - ``u_crossbar``
      - 3,000
      - 4,524
-     - 3,750
+     - 3,740
    * - Lanes
      - ``g_lane[*].u_lane``
      - 6,000
      - 16,788
-     - 8,498
+     - 8,773
    * - Peak unit
      - ``u_peak``
      - 7,000
      - 17,306
-     - 17,701
+     - 17,559
    * - Capture and code loader
      - ``u_capture``, ``u_code_load``
      - 3,000
      - 962
-     - 472
+     - 479
    * - Sequencer, ring, clock gates, reset synchronizers
      - ``u_sequencer``, ``u_ring``, ``u_gate_*``, ``u_reset_sync*``
      - 2,000
      - 1,336
-     - 1,358
+     - 1,522
    * - Macro ports
      - ``u_spectrum_*``, ``u_work_*``, ``u_code_0``, ``u_code_1``
      - 7,000
      - 4,908
-     - 11,850
+     - 8,485
    * - Top level
      - no unit prefix
      - none
      - 1,872
-     - 9,424
+     - 8,790
    * - Macros
      - ``u_*/u_macro``
      - 10
@@ -642,11 +644,14 @@ release run will replace the figures of run 013.
      -
      - about 50,000
      - 80,942
-     - 86,384
+     - 83,092
 
-Synthesis at 2 lanes gives 71,849 cells in run 013, and most of the 14,525
-cells that the back end adds are the 12,365 hold buffers. The top level of
-run 013 holds 4,682 of them and 1,373 clock-tree buffers, beside the port and
+.. end generated table: placed-instances
+
+Synthesis at 2 lanes gives 71,769 cells in run 020, and most of the 11,313
+standard cells that the back end adds are the 7,086 hold buffers of the
+repairs after placement, after the clock tree and in the route stage. The
+top level of run 020 holds 3,078 of them, beside the clock-tree, port and
 repair buffers, tie cells, scan lockup latches and the owner multiplexers.
 Run 001 gives the reasons for the excess of the transform engine, the lanes
 and the peak unit over the plan.

@@ -14,7 +14,7 @@ UNIT_IMAGE ?= runs/nantong_acq_units.png
 DRAW_UNITS = $(KLAYOUT) -zz -rd def_file=$(BUILD_DIR)/final.def -rd lef_files="$(STREAM_LEFS)" \
     -rd image_file=$(UNIT_IMAGE) -rd width=640 -r flow/unit_image.py
 
-.PHONY: cts clock-routes route eco finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare
+.PHONY: cts clock-routes route eco finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare integration-tables
 
 # Clock tree and its report
 # The report has a stamp of its own, so that a change to the report does not build the tree again.
@@ -210,5 +210,17 @@ own-checks:
 final-clock-report: $(BUILD_DIR)/final.gds
 	$(call stage,final_clock_report,CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_EXTRACT=1 \
 	    CLOCK_REPORT=$(BUILD_DIR)/final_clock_report.txt $(RUN) flow/clock_report.tcl)
+
+# Figure tables of the integration guide and the specification
+# The tables name the run that made the build, so INTEGRATION_RUN must say which (for example
+# INTEGRATION_RUN="run 021 (commit abc1234)"). INTEGRATION_BUILD holds the build's nantong_acq/ and signoff/.
+INTEGRATION_BUILD ?= build
+integration-tables:
+	@[ -n "$(INTEGRATION_RUN)" ] || { echo "integration-tables: set INTEGRATION_RUN to the run that made the build"; exit 1; }
+	python3 flow/integration_tables.py --build $(INTEGRATION_BUILD) --run "$(INTEGRATION_RUN)" \
+	    --guide doc/integration.rst --specification doc/specification.rst
+	$(MAKE) power-table POWER_TABLE_RUN="$(INTEGRATION_RUN)" POWER_IDLE=$(INTEGRATION_BUILD)/signoff/power_idle/report.json \
+	    POWER_CAPTURE=$(INTEGRATION_BUILD)/signoff/power_capture/report.json \
+	    POWER_WORKLOAD=$(INTEGRATION_BUILD)/signoff/power_workload/report.json
 
 -include tests/own_sim.mk tests/own_reports.mk
