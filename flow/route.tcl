@@ -116,7 +116,9 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     # Hold at every corner loaded, against the margin
     if {[sta::worst_slack_cmd min] < $::hold_margin * 1e-12} {
-        repair_timing -hold -hold_margin $::hold_margin -repair_tns 100
+        # Cap the hold buffers' area below the outline's 52% +- 1% utilization. With the 25 ps margin the
+        # global routes of run 020's tree held 9,889 endpoints under the margin, against 938 under 10 ps.
+        repair_timing -hold -hold_margin $::hold_margin -repair_tns 100 -max_utilization 52.7
         # Recover setup after the hold buffers; no buffer is removed, so the hold repair stands
         if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
             repair_timing -setup -repair_tns 100 -skip_buffer_removal
