@@ -93,8 +93,10 @@ set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}
 puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
 # The margin covers the difference between the global routes and the extraction. In run 020, repaired
 # with 10 ps, the global routes read +4.7 ps at ff and the extraction -12.4 ps at ff (signoff: -12.2 ps at
-# FF, -17.6 ps at SS on one input-port path), a gap of about 17 ps at ff and 22 ps at ss; 25 ps covers both.
-set ::hold_margin 25.0
+# FF, -17.6 ps at SS on one input-port path), a gap of about 17 ps at ff and 22 ps at ss. A margin of 25 ps
+# held 9,889 endpoints on run 020's global routes and its repair had not finished after an hour, so the
+# margin is 20 ps, with the buffers capped by area below.
+set ::hold_margin 20.0
 puts "route: hold repaired with a margin of $::hold_margin ps"
 # Buffer removal is left out: on the tree of commit b64fe40, repair_timing stopped at its first move with
 # GRT-0229 (an edge usage of 65535, an underflow in the incremental router), also with repair_design in an
@@ -116,8 +118,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     # Hold at every corner loaded, against the margin
     if {[sta::worst_slack_cmd min] < $::hold_margin * 1e-12} {
-        # Cap the hold buffers' area below the outline's 52% +- 1% utilization. With the 25 ps margin the
-        # global routes of run 020's tree held 9,889 endpoints under the margin, against 938 under 10 ps.
+        # Cap the hold buffers' area below the outline's 52% +- 1% utilization (run 020: 52.2%)
         repair_timing -hold -hold_margin $::hold_margin -repair_tns 100 -max_utilization 52.7
         # Recover setup after the hold buffers; no buffer is removed, so the hold repair stands
         if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0} {
