@@ -48,7 +48,7 @@ setup is met at every corner, and slack (hold), clocks (slew) and electrical
 | SLVT share | at most 28% of cells | 18.2% (15,138 of 83,082) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
 | Static IR drop | at most 2.4% | 1.07% VDD, 1.31% VSS fed under each pad; one point a bump 2.05% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.454 mW, capture 3.451 mW, workload 30.277 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates in run 015 (`doc/power_table.rst`, not yet redrawn from run 020) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.454 mW, capture 3.451 mW, workload 30.277 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates (`doc/power_table.rst`, run 020) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
 | Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 020's final netlist, `scan_en` low | met on the final netlist |
 | Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
@@ -182,9 +182,11 @@ Known weaknesses, listed and not yet fixed:
 - The GDS holds the fakeram macros as empty boxes, so the GDS picture
   (`runs/images/015_layout.png`) shows them only as areas under the straps;
   the README shows the unit picture instead.
-- The integration guide's figures (pins, insertion delays, IR, timing models)
-  are still run 013's, and the specification's placed instances by unit too.
-  The release run is to replace them.
+- The integration guide's figures (pins, insertion delays, IR, timing models),
+  its power table and the specification's placed instances by unit come from
+  run 020, which is not a run from an empty build. `make integration-tables`
+  (`flow/integration_tables.py`) rewrites the figure tables from any finished
+  build, and the release run is to replace them.
 - The lock check was N/A in run 017's clone, which had no lock beside it; CI
   runs it.
 
@@ -205,7 +207,8 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database to the finish unchanged, as run 008 did |
-| `make power-table POWER_TABLE_RUN="run 015 (commit 0fa2d2f, ECO=0)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make power-table POWER_TABLE_RUN="run 020 (commit 4218556)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make integration-tables INTEGRATION_RUN="run 020 (commit 4218556)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
 | `make unit-image` | Draws `runs/nantong_acq_units.png` from `final.def`: the standard cells coloured by unit, the macros by name and the reserved M7 bands, without the power grid. The finish stage draws it too |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, abstract and timing models, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
