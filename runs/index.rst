@@ -248,3 +248,13 @@ colours flat.
      - 0 (drc passes)
      - 11,116
      - ``020_clock_nets_on_global_routes.rst``
+   * - 021
+     - c586c1f, b6b653d
+     - ``make signoff`` from an empty build; the clock stage measured on fresh global routes each round (18 sink pins over 60 ps at TT after three rounds), hold margin 20 ps with the hold buffers capped at 52.7% utilization, slew margin 30%; stopped in the route stage's first hold repair (6,767 endpoints under the margin, -138.1 ps at SS from a bank trunk 350 ps late), no sign-off verdict; a clock-stage fix judged on the global routes
+     - -30.5 (global route)
+     - n/a
+     - -65.4 (FF, global route)
+     - 0
+     - not routed
+     - n/a
+     - ``021_hold_margin_on_global_routes.rst``

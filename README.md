@@ -101,7 +101,16 @@ Open, each in `signoff/pending` with its figure (run 020, without the ECO):
 - The ECO cannot close these misses on this block: three ECO routes (runs
   017, 018 and 019) did not finish, and it is off by default (`ECO ?= 0`).
 - Run 020 took its stages up to the clock tree from run 018's build by their
-  stamps; a run from an empty build on one commit is still to be made.
+  stamps. Run 021, from an empty build, was stopped in the route stage's
+  first hold repair, which faced 6,767 endpoints under its 20 ps margin on
+  the global routes (`runs/021_hold_margin_on_global_routes.rst`): the bank
+  trees of the macro row clock the port registers of `u_spectrum_1` about
+  350 ps after their macro at SS there, through a one-sink balance pad and a
+  60 um trunk segment. The clock stage now strengthens such pads and puts a
+  repeater every 30 um, which on the global routes took the clock sink pins
+  over 60 ps at TT from 18 to 0 and hold at SS from -138.1 to -105.1 ps, and
+  setup from -30.5 to -61.0 ps; it has not been routed. A run from an empty
+  build on one commit is still to be made.
 
 The figures in this file come from run 020 unless a row names another run.
 
