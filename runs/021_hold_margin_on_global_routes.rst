@@ -134,7 +134,13 @@ wire (61.2 and 21.1 ps before), but the bank's trunk
 ``clkbuf_2_2_0_u_spectrum_1/_271_`` (9 loads, 47.2 fF) still reaches its
 first repeater with 60.3 ps of wire delay and 184.0 ps of slew, and the
 bank's port registers are still clocked 322 ps after their macro at SS. Setup
-on the global routes is worse by 30.5 ps; its worst path was not read. So the
+on the global routes is worse by 30.5 ps. Its worst path,
+``u_crossbar/lane_phase[2]_reg`` to ``g_lane[1].u_lane/sum_re[16]_reg``, is
+a data path whose clocks are not on the changed branches. It loses its time on
+weak gates that drive long wires before repair (``_4135_``, an ``AO21x1``,
+into 20.1 fF at 258.5 ps of slew, and ``_4231_``, an ``AOI21x1``, into
+16.1 fF at 201.4 ps), which is the route stage's slew and setup repair's
+work; why the clock stage's legalization made it worse was not traced. So the
 change mends the clock slew on the global routes and part of the hold, and
 leaves the macro row's bank trunks, where the next work is: the wire of that
 first segment (a detour, or a layer over the macro) and the depth of the
