@@ -146,6 +146,16 @@ leaves the macro row's bank trunks, where the next work is: the wire of that
 first segment (a detour, or a layer over the macro) and the depth of the
 bank trees under the gate compared with the macro's own clock.
 
+The route stage's repair on that database (a scratch session of
+``flow/route.tcl`` up to the global routes' checkpoint, 12 threads) inserted
+671 buffers in 317 nets for slew and then began its hold repair with 6,848
+endpoints under the 20 ps margin, from -105.1 ps and a TNS of -2,305.1 ps
+(run 021: -138.1 ps and -6,705.2 ps). That repair had not finished after 57
+minutes and was stopped with the session. The hold repair's run time against
+this many endpoints is itself a limit: the 20 ps margin needs the bank trunks
+mended first, or a smaller margin with the hold repair moved onto the
+extraction.
+
 What was not run
 ----------------
 
