@@ -9,7 +9,8 @@ import odb
 
 CHAINS = 16
 SLACK = 2
-EXEMPT = ("u_reset_sync/", "u_reset_sync_ports/")
+# Flops with an asynchronous clear, for which ASAP7 has no scan flop
+EXEMPT = ("u_reset_sync/", "u_reset_sync_ports/", "u_ring/config_request_reg", "u_ring/status_request_reg")
 
 
 def master_name(inst):

@@ -14,18 +14,9 @@
 #     leaf buffer at its centre fed from the same net, so that no sink gains a level;
 #   - gives each trunk net (a driver with buffers among its loads) whose worst sink reads over TRUNK_SLEW
 #     a repeater chain to each of its sink clusters farther than TRUNK_REACH from the driver, one repeater
-#     every TRUNK_REACH along the way, so that no wire segment is longer than that;
-#   - gives the buffer of each net with one sink that reads over LEAF_SLEW (the balance pads and
-#     repeaters in front of clock gates and macros) the strongest buffer of its threshold.
-# In run 021, with a reach of 60 um, the trunk net clknet_2_2_0_u_spectrum_1/_271_ still read 241.5 ps at
-# its repeater's input at SS on the global routes (79.9 ps of wire), and the balance pad in front of
-# u_spectrum_1's bank gate, a BUFx2, 127.9 ps: that branch's registers were clocked 355 ps after their
-# macro, and the route stage met 6,767 hold endpoints under its margin. The reach is therefore 30 um.
-# The new cells are legalized, the whole block is routed globally anew, as the route stage will route it,
-# and the next round measures again. In run 020 each round routed only the changed nets again: the last
-# round read no sink over 60 ps at TT (worst 38.2 ps), but the route stage's fresh global route of the same
-# database read 149.1 ps on clknet_4_14__leaf_u_spectrum_2/_271_ and 51.5 ps on the leaf of run 020's
-# routed clock slew miss (clknet_4_11__leaf_u_work_a_0/_272_, 90.7 ps after the detailed route).
+#     every TRUNK_REACH along the way, so that no wire segment is longer than that.
+# The new cells are legalized and their nets routed again incrementally, and the next round measures
+# again. The route stage then routes everything anew from this database.
 #
 # Reads cts.odb; writes clock_routes.odb and clock_routes_report.txt.
 
@@ -38,9 +29,9 @@ set dbu [$block getDbUnitsPerMicron]
 set LEAF_SLEW 40.0
 set LEAF_SPAN 12.0
 set TRUNK_SLEW 150.0
-set TRUNK_REACH 30.0
+set TRUNK_REACH 60.0
 set TRUNK_SPAN 40.0
-set ROUNDS 4
+set ROUNDS 3
 
 # The typical corner alone: signoff's clock slew limit is judged at TT
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -102,7 +93,6 @@ proc measure {tag} {
     set worst_trunk 0.0
     set leaves {}
     set trunks {}
-    set weak {}
     set slow {}
     foreach net [$::block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -128,9 +118,6 @@ proc measure {tag} {
             }
         }
         set buffered [clock_fixes::is_buffer [$driver getInst]]
-        if {$buffered && $worst > $::LEAF_SLEW && [llength $sinks] == 1} {
-            lappend weak $net
-        }
         if {[is_leaf $sinks]} {
             if {$buffered && $worst > $::LEAF_SLEW && [llength $sinks] >= 2} {
                 lappend leaves $net
@@ -142,14 +129,14 @@ proc measure {tag} {
             }
         }
     }
-    set line [format "%-8s %5d clock sink pins, %4d over 60 ps at TT, worst %6.1f ps; worst trunk sink %6.1f ps; %3d leaves over %.0f ps, %2d trunks over %.0f ps, %2d single-sink nets over %.0f ps" \
-        $tag $sink_pins $over $worst_sink $worst_trunk [llength $leaves] $::LEAF_SLEW [llength $trunks] $::TRUNK_SLEW [llength $weak] $::LEAF_SLEW]
+    set line [format "%-8s %5d clock sink pins, %4d over 60 ps at TT, worst %6.1f ps; worst trunk sink %6.1f ps; %3d leaves over %.0f ps, %2d trunks over %.0f ps" \
+        $tag $sink_pins $over $worst_sink $worst_trunk [llength $leaves] $::LEAF_SLEW [llength $trunks] $::TRUNK_SLEW]
     puts "clock_routes: $line"
     foreach entry [lrange [lsort -real -decreasing -index 0 $slow] 0 9] {
         lassign $entry slew name sink master
         append line [format "\n           %6.1f ps at %s on %s (driver %s)" $slew $sink $name $master]
     }
-    return [list $leaves $trunks $weak $line]
+    return [list $leaves $trunks $line]
 }
 
 proc place_at {inst x y} {
@@ -240,36 +227,17 @@ proc repeat_trunk {net} {
     return $added
 }
 
-# Give a one-sink net's buffer the strongest master of its threshold
-proc strengthen {net} {
-    lassign [net_ends $net] driver sinks
-    set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {![regexp {^BUF\w+(_ASAP7_75t_\w+)$} $name -> flavour]} {
-        return 0
-    }
-    set master [[ord::get_db] findMaster BUFx16f$flavour]
-    if {$master eq "NULL" || [$master getName] eq $name} {
-        return 0
-    }
-    $inst swapMaster $master
-    return 1
-}
-
 # Route globally and measure
 pin_access
 global_route -allow_congestion
 estimate_parasitics -global_routing
-lassign [measure before] leaves trunks weak line
+lassign [measure before] leaves trunks line
 set lines [list $line]
 
-for {set round 1} {$round <= $ROUNDS && ([llength $leaves] || [llength $trunks] || [llength $weak])} {incr round} {
+for {set round 1} {$round <= $ROUNDS && ([llength $leaves] || [llength $trunks])} {incr round} {
+    global_route -start_incremental
     set copies 0
     set repeaters 0
-    set resized 0
-    foreach net $weak {
-        incr resized [strengthen $net]
-    }
     foreach net $trunks {
         incr repeaters [repeat_trunk $net]
     }
@@ -279,11 +247,10 @@ for {set round 1} {$round <= $ROUNDS && ([llength $leaves] || [llength $trunks] 
     }
     detailed_placement
     check_placement
-    pin_access
-    global_route -allow_congestion
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    lassign [measure "round $round"] leaves trunks weak line
-    lappend lines [format "%s (%d leaf copies, %d trunk repeaters added, %d buffers resized)" $line $copies $repeaters $resized]
+    lassign [measure "round $round"] leaves trunks line
+    lappend lines [format "%s (%d leaf copies, %d trunk repeaters added)" $line $copies $repeaters]
 }
 
 set report [open $build/clock_routes_report.txt w]

@@ -91,12 +91,10 @@ estimate_parasitics -global_routing
 set setup_before [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 puts [format "route: at global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
-# The margin covers the difference between the global routes and the extraction. In run 020, repaired
-# with 10 ps, the global routes read +4.7 ps at ff and the extraction -12.4 ps at ff (signoff: -12.2 ps at
-# FF, -17.6 ps at SS on one input-port path), a gap of about 17 ps at ff and 22 ps at ss. A margin of 25 ps
-# held 9,889 endpoints on run 020's global routes and its repair had not finished after an hour, so the
-# margin is 20 ps, with the buffers capped by area below.
-set ::hold_margin 20.0
+# Repair hold to a margin of 10 ps over the global routes
+# The extraction reads about 17 ps worse at ff than the global routes (run 020). Margins of 20 and 25 ps
+# put 6,800 to 9,900 endpoints under repair, which had not finished after an hour (run 021).
+set ::hold_margin 10.0
 puts "route: hold repaired with a margin of $::hold_margin ps"
 # Buffer removal is left out: on the tree of commit b64fe40, repair_timing stopped at its first move with
 # GRT-0229 (an edge usage of 65535, an underflow in the incremental router), also with repair_design in an

@@ -96,16 +96,21 @@ module acq_ring
   // Send the configuration to the core
   assign config_start = !config_request && !config_acknowledge_ring && (config_pending || config_want_ring);
 
-  always_ff @(posedge ring_clk) begin
+  // Clear the request asynchronously, so that the core never takes one from a ring that has not been reset
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       config_request <= 1'b0;
+    end else if (config_start) begin
+      config_request <= 1'b1;
+    end else if (config_acknowledge_ring) begin
+      config_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       config_pending <= 1'b0;
     end else begin
-      if (config_start) begin
-        config_request <= 1'b1;
-      end else if (config_acknowledge_ring) begin
-        config_request <= 1'b0;
-      end
       config_pending <= update_write || (config_pending && !config_start);
     end
   end
@@ -210,17 +215,22 @@ module acq_ring
   assign status_send = holdoff_done && !status_request && !status_acknowledge_core &&
                        (status_force || status_want_core || status[30:0] != status_hold);
 
-  always_ff @(posedge clk) begin
+  // Clear the request asynchronously, so that the ring never takes one from a core that has not been reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_request <= 1'b0;
+    end else if (status_send) begin
+      status_request <= 1'b1;
+    end else if (status_acknowledge_core) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       status_force <= 1'b1;
-    end else begin
-      if (status_send) begin
-        status_request <= 1'b1;
-        status_force <= 1'b0;
-      end else if (status_acknowledge_core) begin
-        status_request <= 1'b0;
-      end
+    end else if (status_send) begin
+      status_force <= 1'b0;
     end
   end
 
