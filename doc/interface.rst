@@ -338,7 +338,10 @@ update. The core uses it as follows.
 Resets
 ------
 
-Each clock domain has its own reset, and either can be asserted alone.
+Each clock domain has its own reset, and either can be asserted alone. Each
+side's request to the other is cleared as soon as its own reset is asserted,
+so the core never takes a configuration from a ring that has not been reset,
+and the ring never takes a status from a core that has not been reset.
 
 ``rst_n`` (core) is asserted asynchronously and released through a two-stage
 synchronizer. From the moment it falls, ``smp_ready``, ``code_ready`` and

@@ -435,9 +435,10 @@ clock is delayed to meet ``clk`` at ``u_ring``. The budget for these is in
 asserted asynchronously and released through ``acq_reset_sync``, two
 flip-flops with an asynchronous clear that are kept off the scan chains. In
 test mode the synchronizer is bypassed and ``rst_n`` drives the core reset
-directly. Other flip-flops take the synchronized reset synchronously, because
-ASAP7's scan flip-flops have no reset pin, and datapath registers have no
-reset. The synchronizer's output also gates ``smp_ready``, ``code_ready`` and
+directly. Other flip-flops, apart from the status request of the ring
+crossing below, take the synchronized reset synchronously, because ASAP7's
+scan flip-flops have no reset pin, and datapath registers have no reset. The
+synchronizer's output also gates ``smp_ready``, ``code_ready`` and
 ``res_valid`` after their port registers, so these are low from the moment
 ``rst_n`` falls and no handshake completes on the edges that reset the logic
 behind it.
@@ -470,14 +471,19 @@ from request to acknowledge.
 - Configuration: the core takes the data on a rising synchronized request and
   acknowledges with the synchronized request's level. The ring starts a
   transfer after each update that writes the configuration, and after the
-  core asks for one. A ring reset drops the request, which changes nothing in
-  the core.
+  core asks for one. The request flip-flop has an asynchronous clear. A ring
+  reset therefore drops the request as soon as ``ring_rst_n`` falls, not on
+  an edge, and the core never takes a configuration from a ring that has not
+  been reset. A transfer cut short by the reset is taken whole or not at all.
 - Status: after each acknowledge, and whenever it is idle, the core sends the
   newest status if it differs from the last one sent, or if the ring has asked
-  for it. The status data register has no reset. After a core reset the core
-  holds it unchanged and keeps the request low for 256 cycles (250 ns, over
-  twelve ring periods), so that the acknowledge of a request from before the
-  reset has come and gone, and then sends the current status unconditionally.
+  for it. Its request flip-flop also clears asynchronously, as soon as
+  ``rst_n`` falls, so that the ring never takes a status from a core that has
+  not been reset. The status data register has no reset. After a core reset
+  the core holds it unchanged and keeps the request low for 256 cycles
+  (250 ns, over twelve ring periods), so that the acknowledge of a request
+  from before the reset has come and gone, and then sends the current status
+  unconditionally.
 
 The sequencer uses copies of the configuration. It copies the satellite count
 when it takes the first sample beat of a snapshot, and the hypothesis count
@@ -505,8 +511,9 @@ Test
 
 Full scan uses 16 chains of SDFH flip-flops, swapped in after the floorplan
 and stitched by location after global placement, with a DLLx1 lockup latch
-wherever a chain changes clock. Only the reset synchronizer's flip-flops stay
-off the chains. SDFH has only QN, so chains invert. ``scan_in`` and
+wherever a chain changes clock. Only the flip-flops with an asynchronous
+clear, those of the reset synchronizers and the ring's two requests, stay off
+the chains. SDFH has only QN, so chains invert. ``scan_in`` and
 ``scan_out`` are ports of the RTL, whose ``scan_out`` is tied low until the
 chains are stitched.
 
