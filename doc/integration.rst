@@ -483,15 +483,16 @@ Resets
 ------
 
 Each clock domain has its own reset, and you can assert either alone. The
-interface document gives what each does at the ports.
+Resets section of the interface document gives what each does at the ports
+and the order to follow at power-up.
 
 - ``rst_n`` resets the ``clk`` domain. You can assert it at any time, without
   regard to ``clk``, and it is released inside the block through a two-stage
   synchronizer. From the moment it falls, ``smp_ready``, ``code_ready`` and
   ``res_valid`` are low, and a snapshot, search or report in progress is lost.
   The core then asks the ring for its configuration again. With the ring
-  configured, the block is enabled again within about five ring periods of
-  the release. The block times ``rst_n`` with the 488 ps budget of the port
+  configured, the block is enabled again within five ring periods (100 ns)
+  of the release. The block times ``rst_n`` with the 488 ps budget of the port
   table. The recovery check of the synchronizer is met at every corner of
   run 020, with 972.0 ps of slack at SS.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
@@ -587,8 +588,8 @@ configuration word with bit 31 set, and raise ``ring_upd`` for one edge.
 The segment then loads the newest status into bits 63:32 and the
 configuration into bits 31:0, which the next 64 shifts bring out on
 ``ring_so``, status bit 31 first. To read without writing, leave bit 31
-clear. The core takes a configuration within about four ring periods of the
-update, and a status change reaches the ring within about eight.
+clear. The core takes a configuration within four ring periods (80 ns) of
+the update, and a status change reaches the ring within eight (160 ns).
 
 After reset the configuration has the enable field clear, one satellite a
 snapshot and 84 hypotheses a satellite. The block takes no snapshot until

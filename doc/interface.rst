@@ -168,9 +168,11 @@ is sign and magnitude: 00 is +1, 01 is +3, 10 is -1 and 11 is -3.
 ``smp_ready`` is high while the block is idle with the enable field set, and
 while it captures, until beat 511 is taken. It then stays low through the
 forward transform and the search of every satellite of the snapshot, until
-the last satellite's last report beat has been taken. The capture buffer can
-therefore leave ``smp_valid`` high with the next snapshot's first beat at any
-time, and no beat is taken into a spectrum that is still in use.
+the last satellite's last report beat has been taken. With the enable field
+set, it rises again within four cycles of the edge that takes the last report
+beat. The capture buffer can therefore leave ``smp_valid`` high with the
+next snapshot's first beat at any time, and no beat is taken into a spectrum
+that is still in use.
 
 Code spectra
 ~~~~~~~~~~~~
@@ -185,8 +187,9 @@ themselves.
 ``code_ready`` is high only in the code-load step of each satellite: after
 the forward transform has ended (first satellite) or after the previous
 satellite's last report beat has been taken (later satellites), until beat
-511 is taken. It is low during capture, the forward transform, the search and
-the report.
+511 is taken. It rises within four cycles of the edge that takes the previous
+satellite's last report beat. It is low during capture, the forward
+transform, the search and the report.
 
 Reports
 ~~~~~~~
@@ -282,7 +285,7 @@ The status and configuration are then shifted out on ``ring_so``, status bit
    * - 15:8
      - satellites
      - 1
-     - Satellites a snapshot, 1 to 255; 0 is taken as 1
+     - Satellites a snapshot, 1 to 255; 0 is taken as 1 and reads back as 0
    * - 7
      - zero
      - 0
@@ -291,6 +294,7 @@ The status and configuration are then shifted out on ``ring_so``, status bit
      - hypotheses
      - 84
      - Hypotheses a satellite, 1 to 84; 0 and values over 84 are taken as 84
+       and read back as written
 
 .. list-table:: Status, ring bits 63:32
    :header-rows: 1
@@ -301,6 +305,7 @@ The status and configuration are then shifted out on ``ring_so``, status bit
    * - 35:32
      - state
      - 0 idle, 1 capture, 2 forward transform, 3 code load, 4 search, 5 report
+       (from the end of the last hypothesis, the merge included)
    * - 42:36
      - hypotheses
      - Hypotheses of the current satellite whose last pass has ended
@@ -312,21 +317,24 @@ The status and configuration are then shifted out on ``ring_so``, status bit
      - Snapshots completed since reset, modulo 256
    * - 62:59
      - exponent
-     - Forward block exponent E_f of the current snapshot
+     - Forward block exponent E_f of the current snapshot, 0 from its first
+       sample beat until its forward transform has ended
    * - 63
      - zero
      - Always 0
 
-Status fields counted in a snapshot or a satellite restart at 0 when the next
-snapshot's first sample beat or the next satellite's first code beat is
-taken. Status reaches the ring through a four-phase crossing, so a read
-returns a status that the core held at some time since the previous read,
-never a torn word. The newest status always arrives, within about eight ring
-periods (160 ns) of its last change, because a change just after a send waits
-for that transfer's acknowledge.
+The reported field restarts at 0 when a snapshot's first sample beat is
+taken, and the hypotheses field when a satellite's first code beat is taken.
+Status reaches the ring through a four-phase crossing, so a read returns a
+status that the core held, never a torn word, and never an older one than the
+previous read returned, apart from the 0 after a ring reset. The newest
+status arrives within eight ring periods (160 ns) of its last change, because
+a change just after a send waits for that transfer's acknowledge. After a core
+reset the core sends nothing for 256 cycles, and the current status arrives
+within eight ring periods of the end of that hold-off.
 
-Configuration takes effect in the core within about four ring periods of the
-update. The core uses it as follows.
+Configuration takes effect in the core within four ring periods (80 ns) of
+the update. The core uses it as follows.
 
 - The satellite count is copied when the first sample beat of a snapshot is
   taken, and the hypothesis count when the first code beat of a satellite is
@@ -343,27 +351,33 @@ side's request to the other is cleared as soon as its own reset is asserted,
 so the core never takes a configuration from a ring that has not been reset,
 and the ring never takes a status from a core that has not been reset.
 
+At power-up, assert both resets. Keep ``ring_rst_n`` low until ``ring_clk``
+has given at least one rising edge, because the ring's contents are undefined
+until then. You can release the two resets in either order.
+
 ``rst_n`` (core) is asserted asynchronously and released through a two-stage
 synchronizer. From the moment it falls, ``smp_ready``, ``code_ready`` and
 ``res_valid`` are low, so no transfer completes on an edge at which the core
 is in reset. The snapshot, spectrum, search and any unfinished report are
 lost. The core's configuration returns to its reset values (enable clear), and
 the core then asks the ring for the configuration again, so with the ring
-configured the block is enabled again within about five ring periods of the
-release and takes the next snapshot from its first beat. A beat offered in
-the first cycle after the release waits until then. Status fields that count
-restart at 0. With ``test_mode`` high, ``rst_n`` bypasses the synchronizer,
+configured the block is enabled again within five ring periods (100 ns) of
+the release and takes the next snapshot from its first beat. A beat offered
+in the first cycle after the release waits until then. Every status field
+restarts at 0. With ``test_mode`` high, ``rst_n`` bypasses the synchronizer,
 and a reset that spans a single ``clk`` edge is enough.
 
 ``ring_rst_n`` is sampled on ``ring_clk``. The segment resets on the first
 edge at which it is low, and shifts on the first edge at which it is high
 again, so a master can shift from that edge on. ``ring_so`` is low while the
-segment is in reset. The shift register and the configuration held in the
-ring return to their reset values. The core keeps the configuration that it
+segment is in reset. The shift register returns to 0, and the configuration
+held in the ring to its reset values. The core keeps the configuration that it
 last took, and the search goes on. After the reset the ring asks the core for
-its status, so the next read returns the current status even if it has not
-changed since before the reset. To make the ring's configuration match the
-core's again, write it.
+its status again. An update on one of the first three ``ring_clk`` edges after
+``ring_rst_n`` rises reads status 0. From the fourth edge on, a read returns
+the current status even if it has not changed, or, while the core's 256-cycle
+hold-off after its own reset runs, from the fourth edge after the hold-off. To
+make the ring's configuration match the core's again, write it.
 
 Where requests meet
 -------------------
@@ -393,8 +407,9 @@ Where requests meet
      - No transfer completes from the first edge at which ``rst_n`` is low.
        Partial snapshots, code spectra and reports are discarded.
    * - ``ring_rst_n`` in mid-shift
-     - The bits shifted so far are lost; the core and the search are not
-       disturbed; the status is sent to the ring again.
+     - The bits shifted so far are lost. The core and the search are not
+       disturbed, and an update reads status 0 until the core's status has
+       arrived again (see `Resets`_).
    * - An access in the first cycle after ``rst_n`` rises
      - Held off until the configuration has arrived again; then taken.
    * - A shift on the first ``ring_clk`` edge after ``ring_rst_n`` rises
