@@ -589,7 +589,8 @@ The segment then loads the newest status into bits 63:32 and the
 configuration into bits 31:0, which the next 64 shifts bring out on
 ``ring_so``, status bit 31 first. To read without writing, leave bit 31
 clear. The core takes a configuration within four ring periods (80 ns) of
-the update, and a status change reaches the ring within eight (160 ns).
+the update, or within seven (140 ns) when the previous transfer is still
+running, and a status change reaches the ring within eight (160 ns).
 
 After reset the configuration has the enable field clear, one satellite a
 snapshot and 84 hypotheses a satellite. The block takes no snapshot until

@@ -334,7 +334,12 @@ reset the core sends nothing for 256 cycles, and the current status arrives
 within eight ring periods of the end of that hold-off.
 
 Configuration takes effect in the core within four ring periods (80 ns) of
-the update. The core uses it as follows.
+the update. A transfer's handshake takes six ring periods from its start, and
+an update that comes while the previous one is still running waits for it and
+takes effect within seven ring periods (140 ns) of the update. During a core
+reset the transfer waits for the release, and the update then takes effect
+within seven ring periods of the release. The core uses the configuration as
+follows.
 
 - The satellite count is copied when the first sample beat of a snapshot is
   taken, and the hypothesis count when the first code beat of a satellite is
@@ -376,7 +381,7 @@ last took, and the search goes on. After the reset the ring asks the core for
 its status again. An update on one of the first three ``ring_clk`` edges after
 ``ring_rst_n`` rises reads status 0. From the fourth edge on, a read returns
 the current status even if it has not changed, or, while the core's 256-cycle
-hold-off after its own reset runs, from the fourth edge after the hold-off. To
+hold-off after its own reset runs, from the fifth edge after the hold-off. To
 make the ring's configuration match the core's again, write it.
 
 Where requests meet
@@ -410,6 +415,10 @@ Where requests meet
      - The bits shifted so far are lost. The core and the search are not
        disturbed, and an update reads status 0 until the core's status has
        arrived again (see `Resets`_).
+   * - A configuration update on one of the last two ``ring_clk`` edges
+       before ``ring_rst_n`` is low
+     - The core may not take it. A configuration is taken whole or not at
+       all, so write it again after the reset.
    * - An access in the first cycle after ``rst_n`` rises
      - Held off until the configuration has arrived again; then taken.
    * - A shift on the first ``ring_clk`` edge after ``ring_rst_n`` rises
