@@ -48,7 +48,8 @@
       "+test=multi",
       "+test=doppler",
       "+test=weak",
-      "+test=plateau"
+      "+test=plateau",
+      "+test=power_up"
     ]
   },
   "spec": "doc/specification.rst",

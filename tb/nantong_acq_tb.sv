@@ -29,6 +29,17 @@ module nantong_acq_tb;
   localparam real RING_PHASE_NS = 7.319;
   localparam real RING_DRIVE_NS = 4.0;
 
+  // Power-up timing: the core released before the ring's first edge, the ring reset on its edges from 40 to 100 ns
+  localparam real POWER_UP_RING_START_NS = 40.0;
+  localparam real POWER_UP_CORE_RELEASE_NS = 8.5;
+  localparam int POWER_UP_RING_EDGES = 4;
+  localparam real POWER_UP_RING_RELEASE_NS = 103.0;
+  localparam real POWER_UP_READY_LOW_NS = 400.0 + 6.0 * RING_PERIOD_NS;
+  localparam int POWER_UP_BEATS = 8;
+
+  // Four ring periods from the update (82 cycles), and a few cycles for smp_ready to follow the enable
+  localparam longint POWER_UP_ENABLE_WITHIN = 90;
+
   // Allowances in core cycles. The status and configuration cross in about four or five ring periods, so these allow
   // about ten, and the status after a core reset waits 256 cycles more. No configuration returns within 16 cycles of
   // a core reset, since the request alone takes two ring edges.
@@ -132,6 +143,8 @@ module nantong_acq_tb;
   real clk_edge_time = -1.0;
   real ring_edge_time = -1.0;
   real clk_low_ns = 0.489;
+  bit clk_started = 0;
+  bit ready_low = 0;
 
   // Sample source
   int sample_jobs_slot [$];
@@ -255,6 +268,7 @@ module nantong_acq_tb;
   initial begin
     real period_ns;
     longint period_ps;
+    string run;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.9765625;
     end
@@ -262,6 +276,12 @@ module nantong_acq_tb;
     clk_high_ns = real'(period_ps / 2) / 1000.0;
     clk_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     clk = 0;
+
+    // Hold clk until the power-up run starts it, when the ring comes out of reset first
+    void'($value$plusargs("test=%s", run));
+    if (run == "power_up" && $test$plusargs("order=ring_first")) begin
+      wait (clk_started);
+    end
     forever begin
       #(clk_low_ns);
       clk = 1;
@@ -270,10 +290,12 @@ module nantong_acq_tb;
     end
   end
 
-  // Start the ring clock at an odd offset so that its edges walk across the core clock
+  // Start the ring clock at an odd offset so that its edges walk across the core clock, or at 40 ns at power-up
   initial begin
+    string run;
     ring_clk = 0;
-    #(RING_PHASE_NS);
+    void'($value$plusargs("test=%s", run));
+    #(run == "power_up" ? POWER_UP_RING_START_NS : RING_PHASE_NS);
     forever begin
       ring_clk = 1;
       #(RING_PERIOD_NS / 2.0);
@@ -711,6 +733,13 @@ module nantong_acq_tb;
     end
   end
 
+  // smp_ready held low from power-up until the enable field is written
+  always @(smp_ready) begin
+    if (checks_on && ready_low && smp_ready !== 1'b0) begin
+      fail($sformatf("smp_ready is %b before the enable field was written", smp_ready));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stimulus control
 
@@ -995,6 +1024,11 @@ module nantong_acq_tb;
       ring_in_reset = 1;
       #(RING_DRIVE_NS);
     end
+    ring_release();
+  endtask
+
+  // Release ring_rst_n, with the master ready to shift from the next edge
+  task automatic ring_release();
     ring_rst_n = 1;
     ring_config = RING_CONFIG_RESET;
     ring_update_edge = -10;
@@ -1462,6 +1496,118 @@ module nantong_acq_tb;
     wait_snapshots(1, snapshot_budget(0), "case doppler");
   endtask
 
+  // Power-up with both domains in reset and the ring without a clock edge. By default rst_n is released at 8.5 ns,
+  // before the ring's first edge. With +order=ring_first the ring is released and read first, and clk starts only
+  // after that, so a status in that read cannot have come from the core.
+  task automatic test_power_up();
+    logic [63:0] word;
+    logic [63:0] seen;
+    bit fresh;
+    capture_t taken;
+    string order;
+    real released;
+    longint write_cycle;
+    order = "core_first";
+    void'($value$plusargs("order=%s", order));
+
+    // Drive each reset high at time 0 and low 1 ps later, as simulators apply an asynchronous clear only on its edge
+    // Hold test_mode high over that edge so that it also reaches the core's reset tree. The synchronizer's output may
+    // start low, and then gives no edge of its own.
+    rst_n = 1;
+    ring_rst_n = 1;
+    test_mode = 1;
+    #0.001;
+    rst_n = 0;
+    ring_rst_n = 0;
+    #0.001;
+    test_mode = 0;
+    reset_epoch++;
+    #0.298;
+    note($sformatf("run %s, order %s, clk %.3f ns, ring_clk %.1f ns from %.0f ns, %0d lanes", test_name, order,
+                   clk_high_ns + clk_low_ns, RING_PERIOD_NS, POWER_UP_RING_START_NS, acq_pkg::LANES));
+    if (order != "core_first" && order != "ring_first") begin
+      fail($sformatf("unknown order %s", order));
+    end
+    checks_on = 1;
+    ready_low = 1;
+    expect_within(20000, "power-up with the enable field clear");
+    if (smp_ready !== 1'b0) begin
+      fail($sformatf("smp_ready is %b with both resets low", smp_ready));
+    end
+    load_case(0, "weak");
+
+    // Release rst_n before the ring has seen an edge
+    if (order == "core_first") begin
+      #(POWER_UP_CORE_RELEASE_NS - $realtime);
+      release_core_reset(-1);
+    end
+
+    // Reset the ring on its first edges
+    @(posedge ring_clk);
+    ring_in_reset = 1;
+    repeat (POWER_UP_RING_EDGES - 1) @(posedge ring_clk);
+    #(POWER_UP_RING_RELEASE_NS - $realtime);
+    ring_release();
+    note("ring_rst_n released");
+    released = $realtime;
+
+    // Read the ring before clk has run, and with it before any status can have been sent
+    if (order == "ring_first") begin
+      ring_claim();
+      ring_access(64'd0, seen, fresh, 64);
+      taken = capture;
+      ring_access(64'd0, seen, fresh, 64);
+      ring_free();
+      if (seen[63:32] !== 32'd0) begin
+        fail($sformatf("a ring read before clk has run returns status %h (%s), expected 0", seen[63:32],
+                       status_text(seen[63:32])));
+      end
+      check_ring_word(seen, taken);
+      note($sformatf("ring read before clk has run: status %h, configuration %h", seen[63:32], seen[31:0]));
+
+      // Start clk with rst_n low, then release it
+      clk_started = 1;
+      wait_cycles(10);
+      #(0.41);
+      release_core_reset(-1);
+      released = $realtime;
+    end
+
+    // Reset configuration in the ring, and in the core
+    ring_read(word);
+    if (word[31:0] !== RING_CONFIG_RESET) begin
+      fail($sformatf("the ring reads configuration %h after power-up, expected %h", word[31:0], RING_CONFIG_RESET));
+    end
+    expect_status(word, STATE_IDLE, 0, 0, 0, "after power-up");
+    if (word[63:32] !== 32'd0) begin
+      fail($sformatf("status %h after power-up, expected 0 in every field", word[63:32]));
+    end
+    if ($realtime < released + POWER_UP_READY_LOW_NS) begin
+      #(released + POWER_UP_READY_LOW_NS - $realtime);
+    end
+    note($sformatf("smp_ready low for %.0f ns since the last reset was released", $realtime - released));
+
+    // Enable, then take a few beats of a snapshot
+    ring_write(config_word(1, 1, 4));
+    ready_low = 0;
+    write_cycle = cycle;
+    expect_within(POWER_UP_ENABLE_WITHIN, "smp_ready after the enable field was written");
+    wait (smp_ready === 1'b1);
+    note($sformatf("smp_ready rose %0d cycles after the update", cycle - write_cycle));
+    plan.push_back(0);
+    sample_jobs_slot.push_back(0);
+    sample_jobs_beats.push_back(POWER_UP_BEATS);
+    expect_within(4 * POWER_UP_BEATS, "sample beats after power-up");
+    wait (samples_total == POWER_UP_BEATS);
+    expect_within(STATUS_SETTLE + 10000, "status after the sample beats");
+    wait_cycles(STATUS_SETTLE + 100);
+    ring_read(word);
+    expect_status(word, STATE_CAPTURE, 0, 0, 0, $sformatf("after %0d sample beats,", POWER_UP_BEATS));
+    if (word[62:59] !== 4'd0) begin
+      fail($sformatf("exponent %0d during capture, expected 0", word[62:59]));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
 
@@ -1469,18 +1615,20 @@ module nantong_acq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
 
-    // Reset both domains
-    #0.3;
-    note($sformatf("run %s, clk %.3f ns, ring_clk %.1f ns, %0d lanes", test_name, clk_high_ns + clk_low_ns,
-                   RING_PERIOD_NS, acq_pkg::LANES));
-    rst_n = 0;
-    checks_on = 1;
-    ring_reset(3);
-    wait_cycles(10);
-    #(0.41);
-    rst_n = 1;
-    core_release_cycle = cycle;
-    note("resets released");
+    // Reset both domains, except for the power-up run, which does so itself
+    if (test_name != "power_up") begin
+      #0.3;
+      note($sformatf("run %s, clk %.3f ns, ring_clk %.1f ns, %0d lanes", test_name, clk_high_ns + clk_low_ns,
+                     RING_PERIOD_NS, acq_pkg::LANES));
+      rst_n = 0;
+      checks_on = 1;
+      ring_reset(3);
+      wait_cycles(10);
+      #(0.41);
+      rst_n = 1;
+      core_release_cycle = cycle;
+      note("resets released");
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -1494,6 +1642,7 @@ module nantong_acq_tb;
       "doppler": test_doppler();
       "weak": run_case("weak", 10, 10, SINK_READY, 1);
       "plateau": run_case("plateau", 0, 15, SINK_RANDOM, 0);
+      "power_up": test_power_up();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Top-level bench on changed RTL
 # Usage: tests/bench_bad/run_bench_bad.sh CASE.txt WORK_DIR
-# CASE.txt names the bench run, an RTL file, and a line of it to replace in a copy.
+# CASE.txt names the bench run, an RTL file, and a line of it to replace in a copy. Optional lines give the start
+# values (init: zeros or ones) and more plusargs for the run (plusargs: +order=ring_first).
 
 set -uo pipefail
 case_file=$1
@@ -30,20 +31,33 @@ import sys
 
 fields = {}
 for line in open(sys.argv[1]):
-    match = re.match(r"^(run|file|find|replace):\s?(.*)$", line.rstrip("\n"))
+    match = re.match(r"^(run|file|find|replace|init|plusargs):\s?(.*)$", line.rstrip("\n"))
     if match:
         fields[match.group(1)] = match.group(2)
-if set(fields) != {"run", "file", "find", "replace"}:
+if not {"run", "file", "find", "replace"} <= set(fields):
     sys.exit(f"bench_bad: {sys.argv[1]} needs run, file, find and replace lines")
+if fields.setdefault("init", "zeros") not in ("zeros", "ones"):
+    sys.exit(f"bench_bad: {sys.argv[1]} gives init '{fields['init']}', expected zeros or ones")
 path = f"{sys.argv[2]}/{fields['file']}"
 text = open(path).read()
 if text.count(fields["find"]) != 1:
     sys.exit(f"bench_bad: '{fields['find']}' is in {fields['file']} {text.count(fields['find'])} times, expected once")
 open(path, "w").write(text.replace(fields["find"], fields["replace"]))
 open(f"{sys.argv[2]}/run.txt", "w").write(fields["run"] + "\n")
+open(f"{sys.argv[2]}/init.txt", "w").write(fields["init"] + "\n")
+open(f"{sys.argv[2]}/plusargs.txt", "w").write(fields.get("plusargs", "") + "\n")
 print(f"bench_bad: {fields['file']}: '{fields['find']}' is now '{fields['replace']}'")
 PYTHON
 run=$(cat "$work/run.txt")
+plusargs=$(cat "$work/plusargs.txt")
+
+# Start from zeros, or from all ones where the case asks for it
+start_build=""
+start_run=""
+if [ "$(cat "$work/init.txt")" = ones ]; then
+    start_build="--x-initial unique"
+    start_run="+verilator+rand+reset+1"
+fi
 
 # Build the bench on the copy with the project's SRAM models
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
@@ -69,12 +83,16 @@ VERILOG
 
 echo "bench_bad: building the bench with Verilator"
 # shellcheck disable=SC2086
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-    -Wno-ZERODLY --Mdir "$work/obj" --top-module nantong_acq_tb -o bench -j 2 "$work/cells.sv" tb/fakeram_models.sv $sources \
-    > "$work/build.log" 2>&1 || fail "build failed (see $work/build.log)"
+verilator --binary --timing --timescale 1ns/1ps $start_build -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --top-module nantong_acq_tb -o bench -j 2 "$work/cells.sv" \
+    tb/fakeram_models.sv $sources > "$work/build.log" 2>&1 || fail "build failed (see $work/build.log)"
 
 # Run the bench
-echo "bench_bad: running +test=$run"
-"$work/obj/bench" +test="$run" +period_ns=0.9765625 2>&1 | tee "$work/run.log" | grep --line-buffered 'ERROR\|BENCH'
+# shellcheck disable=SC2086
+args=$(echo +test="$run" $plusargs $start_run)
+echo "bench_bad: running $args"
+# shellcheck disable=SC2086
+"$work/obj/bench" $args +period_ns=0.9765625 2>&1 | tee "$work/run.log" | grep --line-buffered 'ERROR\|BENCH'
 echo "bench_bad: $(( $(date +%s) - start )) s"
-tail -1 "$work/run.log" | grep -q '^BENCH PASS$'
+# Judge the last line ahead of Verilator's own report lines
+grep -v '^- ' "$work/run.log" | tail -1 | grep -q '^BENCH PASS$'
