@@ -145,6 +145,7 @@ test:
 	step "flow through global placement" $(MAKE) ci-flow; \
 	step "signoff early" $(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb; \
 	step "floorplan and scan checks" $(MAKE) check CHECK_DB=$(BUILD_DIR)/global_place.odb; \
+	step "power-up bench runs from non-zero starts" $(MAKE) power-up-sim; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -5,7 +5,7 @@ SHIFT_DB ?= $(BUILD_DIR)/final.odb
 SHIFT_REPORT ?= $(BUILD_DIR)/scan_chains.txt
 FINAL_NETLIST ?= $(BUILD_DIR)/final.v
 
-.PHONY: shift-sim four-state own-sim-bad
+.PHONY: shift-sim four-state own-sim-bad power-up-sim
 
 # Flush every chain of the database's netlist
 # The database is not built here, so run the back end first.
@@ -16,6 +16,12 @@ shift-sim:
 # The database is not built here, so run the back end first.
 four-state:
 	@bash tests/four_state/run_four_state.sh $(FINAL_NETLIST) $(OWN_SIM_DIR)/four_state
+
+# Power-up run of the bench from all ones and from random starts, in both reset orders
+# The sign-off bench starts from zeros, which never shows a request flip-flop that powers up set.
+POWER_UP_SEEDS ?= 8
+power-up-sim:
+	@bash tests/power_up/run_power_up.sh $(OWN_SIM_DIR)/power_up $(POWER_UP_SEEDS)
 
 # Bad inputs, on the final database and netlist, and on changed copies of the RTL
 # Every case must fail, with the line that its "# expect:" pattern names.
