@@ -510,7 +510,9 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flip-flops, with every flip-flop on a
-chain except the four of the two reset synchronizers. Each chain starts at
+chain except the six with an asynchronous clear: the four of the two reset
+synchronizers and the register ring's two request flip-flops (ASAP7 has no
+scan flip-flop with a reset). Each chain starts at
 ``scan_in[i]`` and ends at ``scan_out[i]`` on the north edge. SDFH has only a
 QN output, so every stage inverts. Where a chain passes between ``clk`` and
 ``ring_clk`` flip-flops it has a DLLx1 lockup latch, and both scan ports of
