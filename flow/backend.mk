@@ -68,16 +68,20 @@ eco: $(BUILD_DIR)/eco.odb
 ECO ?= 0
 export ECO
 
+# ECO_STRUCTURE=0 leaves out the structural phase, so that the ECO repairs slew and hold alone.
+ECO_STRUCTURE ?= 1
+export ECO_STRUCTURE
+
 # The ECO's two phases have stamps of their own, so that a change to the repair phase starts from the
 # structural phase's database.
 $(BUILD_DIR)/eco_struct.hash: $(BUILD_DIR)/route.odb FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_structure.tcl $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO))
+	$(call stamp,$@,flow/eco.tcl flow/eco_structure.tcl $(BUILD_DIR)/route.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO) ECO_STRUCTURE=$(ECO_STRUCTURE))
 
 $(BUILD_DIR)/eco_struct.odb: $(BUILD_DIR)/eco_struct.hash
 	$(call stage,eco_structure,ECO_PHASE=structure $(RUN) flow/eco.tcl)
 
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/eco_struct.odb FORCE
-	$(call stamp,$@,flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/spef_filter.py $(BUILD_DIR)/eco_struct.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO))
+	$(call stamp,$@,flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/spef_filter.py $(BUILD_DIR)/eco_struct.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO) ECO_STRUCTURE=$(ECO_STRUCTURE))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(call stage,eco,ECO_PHASE=repair $(RUN) flow/eco.tcl)

@@ -22,6 +22,21 @@ if {!$::env(ECO) && $phase eq "repair"} {
     puts "eco: no repair asked for (ECO=0), nothing to do in the repair phase"
     exit
 }
+
+# Pass the routed database to the repair phase unchanged with ECO_STRUCTURE=0
+# The repair phase then repairs slew and hold on the route stage's extraction, and routes only the nets
+# that its buffers change.
+if {$phase eq "structure" && $::env(ECO) && !$::env(ECO_STRUCTURE)} {
+    file copy -force $build/route.odb $build/eco_struct.odb
+    file copy -force $build/route.spef $build/eco_struct.spef
+    file mtime $build/eco_struct.odb [clock seconds]
+    set report [open $build/eco_struct_report.txt w]
+    puts $report "# ECO report of the structural phase, written by flow/eco.tcl"
+    puts $report "structure no structural change asked for (ECO_STRUCTURE=0), eco_struct.odb is route.odb"
+    close $report
+    puts "eco: no structural change asked for (ECO_STRUCTURE=0), eco_struct.odb is route.odb unchanged"
+    exit
+}
 set_thread_count $::env(NUM_THREADS)
 read_db $build/[expr {$phase eq "structure" ? "route" : "eco_struct"}].odb
 set block [ord::get_db_block]
