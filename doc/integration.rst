@@ -13,19 +13,18 @@ document, and its function in the specification.
 Every figure here names the run that made it. Each table of figures names
 its run in its title, and ``make integration-tables`` writes these tables
 anew from a finished build folder (see `Updating the figures`_). A figure in a
-sentence comes from run 020 unless the sentence names another run. Run 020 is
-``make signoff`` on commit 4218556, in a build folder that still held the
-stages of run 018 up to the clock tree, whose inputs had not changed. Its
-verdict is SIGNOFF OPEN, so the block is not signed off. Its open items (hold
-in both modes, clock slew at TT and signal slew at SS) stand in
-``signoff/pending`` with their figures. The release run will replace these
-figures.
+sentence comes from run 022 unless the sentence names another run. Run 022 is
+``make signoff`` from an empty build folder, with the layout of commit af17de9
+and every check on commit dfd8ca7, whose changes are inputs of no layout
+stage. The block is not signed off. Its open items (hold in both modes, clock
+slew at TT and the port skew of one register) stand in ``signoff/pending``
+with their figures. The release run will replace these figures.
 
 Outline and orientation
 -----------------------
 
 The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1), and
-its core area is 272.592 x 168.480 um (run 020). Its origin is the lower left
+its core area is 272.592 x 168.480 um (run 022). Its origin is the lower left
 corner, and in its own orientation (R0) north is +y. Eight of the ten macros
 stand in a row along the south edge, and the two macros of the code store sit
 in the logic of the north band, under the code pins.
@@ -54,7 +53,7 @@ DEF give every pin exactly.
 
 .. begin generated table: signal-pins (flow/integration_tables.py)
 
-.. list-table:: Signal pins, run 020 (commit 4218556)
+.. list-table:: Signal pins, run 022 (commit dfd8ca7)
    :header-rows: 1
    :widths: 22 8 8 8 30 24
 
@@ -192,12 +191,12 @@ output, and each port has a buffer and a register next to its pin. Keep your
 drivers and loads within those.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which
-are 1.9 um wide in run 020. On each layer the two nets alternate, and the
+are 1.9 um wide in run 022. On each layer the two nets alternate, and the
 table gives the number and centres of each net's straps.
 
 .. begin generated table: supply-pins (flow/integration_tables.py)
 
-.. list-table:: Supply pins, run 020 (commit 4218556)
+.. list-table:: Supply pins, run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Pin
@@ -234,7 +233,7 @@ Routing over the block
 M7 is vertical, and its tracks are counted from the west edge in periods of
 150 (9.6 um). The first 50 tracks of every period are reserved for your
 front-end control and tracking buses, and the final partial period reserves
-its first third. In run 020 the block has 4,329 M7 tracks at a 0.064 um pitch
+its first third. In run 022 the block has 4,329 M7 tracks at a 0.064 um pitch
 from x = 0.016 um, and 1,443 of them (33.3%) are reserved, in the 29 bands of
 the table that cross the block from south to north. The block puts no metal
 of any kind in them: no wire, via, strap, pin or fill. Each band covers the
@@ -244,7 +243,7 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 
 .. begin generated table: m7-bands (flow/integration_tables.py)
 
-.. list-table:: Reserved M7 bands, run 020 (commit 4218556)
+.. list-table:: Reserved M7 bands, run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Band
@@ -263,11 +262,11 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 .. end generated table: m7-bands
 
 The free 6.432 um between two bands hold the block's own M7 signal wires and,
-in run 020, one VDD and one VSS strap 0.544 um wide. Over the block, your
+in run 022, one VDD and one VSS strap 0.544 um wide. Over the block, your
 signal wiring uses the reserved M7 bands only.
 
 ``make m7-check`` found no metal on a reserved track, and no signal metal on M8
-or M9, on run 020's final database. ``flow/check_floorplan.py``, which reads
+or M9, on run 022's final database. ``flow/check_floorplan.py``, which reads
 every router patch at its own rectangle, found no M7 metal in the reserved
 bands of that database either.
 
@@ -317,14 +316,14 @@ nets at these places relative to the block.
      - VDD
      - VSS
 
-Full load is the sustained search as ``signoff`` signs it off, 96.3 mW at TT
-in run 020 (138 mA at 0.70 V). It counts each macro at its Liberty power plus
+Full load is the sustained search as ``signoff`` signs it off, 95.8 mW at TT
+in run 022 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
 the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 (see `Power`_).
 
 .. begin generated table: ir-drop (flow/integration_tables.py)
 
-.. list-table:: Static drop at full load, run 020 (commit 4218556)
+.. list-table:: Static drop at full load, run 022 (commit dfd8ca7)
    :header-rows: 1
    :widths: 24 14 14 20 16 12
 
@@ -336,20 +335,20 @@ the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
      - Left to the levels above
    * - Under each pad (124 ``VDD`` and 128 ``VSS`` points)
      - 1.07% (7.5 mV)
-     - 1.31% (9.2 mV)
+     - 1.20% (8.4 mV)
      - ``signoff`` ir
-     - 55% on ``VSS``
-     - 1.36%
+     - 50% on ``VSS``
+     - 1.50%
    * - One point a bump (7 ``VDD`` and 8 ``VSS`` points)
-     - 2.05% (14.3 mV)
-     - 2.09% (14.7 mV)
+     - 2.03% (14.2 mV)
+     - 1.96% (13.7 mV)
      - ``signoff`` ir on the configuration of ``flow/one_point_sources.py``
-     - 87% on ``VSS``
-     - 0.38%
+     - 85% on ``VDD``
+     - 0.46%
 
 .. end generated table: ir-drop
 
-In run 020 both feeds give their worst ``VDD`` drop at the macro
+In run 022 both feeds give their worst ``VDD`` drop at the macro
 ``u_spectrum_0/u_macro`` (10.52, 44.064 um) and their worst ``VSS`` drop at a
 clock buffer of ``u_code_0`` (105.786, 170.640 um).
 
@@ -373,7 +372,7 @@ pin.
 
 .. begin generated table: insertion-delay (flow/integration_tables.py)
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps), run 020 (commit 4218556)
+.. list-table:: Insertion delay from the clock pin to the registers (ps), run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Clock
@@ -382,35 +381,35 @@ pin.
      - Clock report, min / mean / max
      - Timing model, min / max
    * - ``clk``
-     - 8,947
+     - 8,946
      - SS
-     - 430.2 / 477.9 / 624.2
-     - 297.5 / 621.3
+     - 440.9 / 504.7 / 621.4
+     - 317.0 / 620.2
    * - ``clk``
-     - 8,947
+     - 8,946
      - TT
      - not reported
-     - 233.5 / 471.3
+     - 247.6 / 469.6
    * - ``clk``
-     - 8,947
+     - 8,946
      - FF
-     - 217.3 / 245.0 / 331.9
-     - 197.6 / 389.3
+     - 223.0 / 257.7 / 338.8
+     - 209.2 / 388.0
    * - ``ring_clk``
-     - 140
+     - 139
      - SS
-     - 428.0 / 451.7 / 484.6
-     - 393.9 / 511.9
+     - 488.0 / 495.8 / 524.1
+     - 448.8 / 569.7
    * - ``ring_clk``
-     - 140
+     - 139
      - TT
      - not reported
-     - 294.4 / 377.6
+     - 335.5 / 398.2
    * - ``ring_clk``
-     - 140
+     - 139
      - FF
-     - 225.0 / 238.0 / 265.5
-     - 236.9 / 302.3
+     - 254.6 / 258.9 / 273.9
+     - 269.3 / 306.8
 
 .. end generated table: insertion-delay
 
@@ -470,14 +469,14 @@ is typical only. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis. The assertion of ``rst_n`` is bounded to two core periods
 (the reason is in the specification, Clocks, resets and modes) and has no
 hold check. The port registers of ``clk`` must lie within 48.8 ps (5% of
-the period) of their mean. In run 020 they lie within 43.6 ps at SS,
-31.4 ps at TT and 24.4 ps at FF, and none of the 185 is outside.
+the period) of their mean. In run 022 one of the 181, ``u_peak/s1_carry[20]_reg``,
+lies outside, at 49.2 ps at SS, 51.0 ps at TT and 52.9 ps at FF.
 
-In run 020 setup is met at every corner, with 0.17 ps of slack at SS. Hold is
-open in both modes, with the same worst paths in each. It misses by 17.6 ps
-at SS and by 4.9 ps at TT from ``scan_in[10]`` to ``u_peak/state[2]_reg/SI``,
-and by 12.2 ps at FF from ``u_crossbar/upper_pair[108]_reg`` to
-``u_spectrum_1/rdata[92]_reg/SI``.
+In run 022 setup is met at every corner, with 17.2 ps of slack at SS. Hold is
+open in both modes, with the same worst paths in each. It misses by 20.3 ps
+at SS and by 12.2 ps at TT from ``scan_in[10]`` to ``u_peak/state[3]_reg/SI``,
+and by 11.5 ps at FF from ``u_fft/pk_data[17]_reg`` to
+``u_work_b_0/port_wdata[17]_reg/D``.
 
 Resets
 ------
@@ -493,13 +492,16 @@ and the order to follow at power-up.
   The core then asks the ring for its configuration again. With the ring
   configured, the block is enabled again within five ring periods (100 ns)
   of the release. The block times ``rst_n`` with the 488 ps budget of the port
-  table. The recovery check of the synchronizer is met at every corner of
-  run 020, with 972.0 ps of slack at SS.
+  table. The recovery checks of the core reset are met at every corner of
+  run 022. The tightest, 659.9 ps at SS, is at the ring's status request,
+  which the synchronized reset clears asynchronously.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
   synchronous to ``ring_clk`` within the 8 ns budget. The segment resets on
   the first edge at which it is low, drives ``ring_so`` low while it is low,
-  and shifts on the first edge at which it is high again. The core and a
-  search in progress are not disturbed.
+  and shifts on the first edge at which it is high again. It clears the
+  ring's configuration request at once, and its removal check there is met
+  with 51.4 ps at FF in run 022. The core and a search in progress are not
+  disturbed.
 
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and drives the
 core reset directly, and the core leaves reset on the first ``clk`` edge after
@@ -520,7 +522,7 @@ every chain meet ``clk`` flip-flops.
 
 .. begin generated table: scan-chains (flow/integration_tables.py)
 
-.. list-table:: Scan chains, run 020 (commit 4218556), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
+.. list-table:: Scan chains, run 022 (commit dfd8ca7), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
    :header-rows: 1
 
    * - Chains
@@ -529,24 +531,21 @@ every chain meet ``clk`` flip-flops.
    * - 0, 1
      - 567
      - 2
-   * - 6
-     - 568
-     - 2
-   * - 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14
      - 567
      - 0
-   * - 3, 9, 12, 15
+   * - 5, 10, 15
      - 568
      - 0
    * - Total of the 16 chains
-     - 9,077
-     - 6
+     - 9,075
+     - 4
 
 .. end generated table: scan-chains
 
 A full load or unload takes as many shift cycles as the longest chain has
 flip-flops, at 10 ns a cycle. ``make shift-sim`` flushed all 16 chains on the
-routed netlist of run 020, without delays.
+routed netlist of run 022, without delays.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -614,7 +613,7 @@ each run.
 
 .. include:: power_table.rst
 
-In run 020 the standard cells meet the requirements' ratios of 12% in idle
+In run 022 the standard cells meet the requirements' ratios of 12% in idle
 and 18% in live capture, as the row of the standard cells against the
 sustained search shows and ``make power-ratios`` checks. The idle and capture
 runs read almost the same standard-cell power, and the capture run's own
@@ -635,7 +634,7 @@ up most of the block's power as signed off.
    * - Macro
      - Liberty model, any access rate
      - Requirements, full access
-     - Requirements, scaled by access rate in the sustained search, run 020
+     - Requirements, scaled by access rate in the sustained search, run 022
    * - fakeram_256x128 (8 instances)
      - 2.88 mW
      - 4.0 mW
@@ -646,7 +645,7 @@ up most of the block's power as signed off.
      - 2.5 mW
      - 0.17 mW (6.8%)
 
-In run 020 no macro is accessed in the power window of the idle run, and in
+In run 022 no macro is accessed in the power window of the idle run, and in
 live capture only ``u_spectrum_0`` and ``u_spectrum_1`` are, in 0.05% of
 cycles.
 
@@ -686,7 +685,7 @@ written in the ``func`` mode only.
    * - ``nantong_acq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - Extracted from the final database with the kit's one set of
-       extraction rules, with the hierarchy divider ``/``. In run 020 the
+       extraction rules, with the hierarchy divider ``/``. In run 022 the
        three files differ only in the date line of their header.
    * - ``nantong_acq.v``
      - netlist
@@ -723,7 +722,7 @@ and you cannot apply them at the top.
 of them failing on bad inputs (``tests/test_check_abstract.sh`` and
 ``tests/test_check_views.sh``).
 
-The views that this section describes are those of run 020. ``make signoff``
+The views that this section describes are those of run 022. ``make signoff``
 wrote them through its prerequisite ``make views``, which checks the abstract
 as it writes it (``abstract_check.log`` in the build folder). ``make signoff``
 then ran ``make abstract-check`` and ``make views-check`` among its own
@@ -743,7 +742,7 @@ only the M9 straps as pins.
 
 .. begin generated table: abstract-obstructions (flow/integration_tables.py)
 
-.. list-table:: Obstructions of the abstract, run 020 (commit 4218556)
+.. list-table:: Obstructions of the abstract, run 022 (commit dfd8ca7)
    :header-rows: 1
    :widths: 25 75
 
@@ -768,10 +767,10 @@ outer track of a band is legal against it. The header comments of the LEF
 list the 29 bands of `Routing over the block`_, one a line
 (``# M7 reserved band LOW HIGH``).
 
-``make abstract-check`` passes on this abstract and run 020's final database.
+``make abstract-check`` passes on this abstract and run 022's final database.
 The bands that the abstract states are those of the database's M7 tracks, no
 M7 obstruction reaches into a band, M1 to M6 are obstructed over the whole
-outline, and all 4,768 M7 shapes of the database (wires, vias, router
+outline, and all 4,688 M7 shapes of the database (wires, vias, router
 patches, straps and their vias) lie under the M7 obstruction. The supply pins
 have shapes on M8 and M9, and no signal pin lies on M8, M9 or in a band.
 
@@ -779,7 +778,7 @@ The tool's own abstract, ``views_abstract_bloated.lef`` in the build folder,
 has one obstruction from x = 0 to 274.752 um over the full height on every
 layer from M1 to M9. It covers every reserved band and the supply straps, and
 leaves a strip 2.304 um wide along the east edge open on M1 to M6. The check
-fails it on 12 items in run 020, and ``tests/test_check_abstract.sh`` keeps it
+fails it on 12 items in run 022, and ``tests/test_check_abstract.sh`` keeps it
 as its case ``stock_bloat``. Do not use that abstract.
 
 Placing the block
@@ -815,7 +814,7 @@ at 0.
 
 .. begin generated table: input-timing (flow/integration_tables.py)
 
-.. list-table:: Setup and hold of the inputs in the timing models (ps), run 020 (commit 4218556)
+.. list-table:: Setup and hold of the inputs in the timing models (ps), run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Inputs
@@ -825,45 +824,45 @@ at 0.
      - FF setup / hold
    * - ``smp_data``
      - ``clk``
-     - -238.7 / 301.3
-     - -193.6 / 233.1
-     - -164.9 / 199.7
+     - -253.3 / 327.1
+     - -205.9 / 256.6
+     - -176.7 / 218.1
    * - ``smp_valid``
      - ``clk``
-     - -176.0 / 281.5
-     - -146.4 / 221.6
-     - -130.8 / 192.6
+     - -205.8 / 312.1
+     - -167.4 / 242.2
+     - -144.7 / 206.6
    * - ``code_data``
      - ``clk``
-     - -263.3 / 335.4
-     - -204.2 / 257.6
-     - -170.9 / 213.7
+     - -276.2 / 370.1
+     - -215.4 / 283.1
+     - -177.4 / 232.7
    * - ``code_valid``
      - ``clk``
-     - -191.1 / 312.4
-     - -152.8 / 238.9
-     - -128.8 / 199.9
+     - -218.2 / 336.8
+     - -172.5 / 256.1
+     - -144.1 / 213.2
    * - ``res_ready``
      - ``clk``
-     - -165.9 / 327.9
-     - -132.1 / 249.1
-     - -109.6 / 205.5
+     - -187.9 / 362.2
+     - -147.8 / 272.7
+     - -121.9 / 224.5
    * - ``scan_in``
      - ``clk``
-     - -271.3 / 383.2
-     - -194.2 / 277.9
-     - -150.0 / 220.5
+     - -99.1 / 409.0
+     - -109.5 / 298.8
+     - -115.1 / 237.4
    * - ``ring_rst_n``, ``ring_si``, ``ring_upd``
      - ``ring_clk``
-     - 57.4 / 348.4
-     - 40.1 / 262.4
-     - 33.4 / 211.7
+     - -12.2 / 349.9
+     - -13.8 / 257.2
+     - -8.4 / 205.5
 
 .. end generated table: input-timing
 
 .. begin generated table: output-timing (flow/integration_tables.py)
 
-.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 020 (commit 4218556)
+.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Outputs
@@ -873,34 +872,34 @@ at 0.
      - FF
    * - ``smp_ready``
      - ``clk``
-     - 805.9
-     - 591.1
-     - 467.6
+     - 727.3
+     - 533.0
+     - 428.1
    * - ``code_ready``
      - ``clk``
-     - 745.6
-     - 543.0
-     - 426.8
+     - 737.5
+     - 542.1
+     - 430.7
    * - ``res_valid``
      - ``clk``
-     - 744.3
-     - 539.3
-     - 423.6
+     - 737.1
+     - 542.4
+     - 431.3
    * - ``res_data``
      - ``clk``
-     - 631.1
-     - 457.5
-     - 359.6
+     - 644.9
+     - 467.1
+     - 368.6
    * - ``scan_out``
      - ``clk``
-     - 790.3
-     - 585.6
-     - 469.6
+     - 776.1
+     - 565.8
+     - 446.0
    * - ``ring_so``
      - ``ring_clk``
-     - 614.8
-     - 456.6
-     - 365.4
+     - 699.9
+     - 515.1
+     - 408.0
 
 .. end generated table: output-timing
 
@@ -915,7 +914,7 @@ interpolation in the model's load tables and rounding.
 
 .. begin generated table: model-check (flow/integration_tables.py)
 
-.. list-table:: Timing models against flat timing, run 020 (commit 4218556)
+.. list-table:: Timing models against flat timing, run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Corner
@@ -926,7 +925,7 @@ interpolation in the model's load tables and rounding.
      - Verdict
    * - SS
      - 314
-     - 0.00 ps
+     - 0.01 ps
      - 0.00 ps
      - 0.85 ps
      - PASS
@@ -938,9 +937,9 @@ interpolation in the model's load tables and rounding.
      - PASS
    * - FF
      - 314
+     - 0.01 ps
      - 0.00 ps
-     - 0.00 ps
-     - 0.81 ps
+     - 0.77 ps
      - PASS
 
 .. end generated table: model-check
@@ -961,7 +960,7 @@ paths flat, or add that margin.
 
 .. begin generated table: early-outputs (flow/integration_tables.py)
 
-.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 020 (commit 4218556)
+.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Output
@@ -969,29 +968,29 @@ paths flat, or add that margin.
      - TT
      - FF
    * - ``smp_ready``
-     - 138.07
-     - 84.10
-     - 55.61
+     - 31.87
+     - 32.33
+     - 28.37
    * - ``code_ready``
-     - 89.68
-     - 55.62
-     - 38.74
+     - 46.23
+     - 33.12
+     - 28.42
    * - ``res_valid``
-     - 47.16
-     - 29.64
-     - 18.88
+     - 71.93
+     - 53.57
+     - 43.69
    * - ``res_data[54]``, the worst bit of ``res_data``
-     - 25.16
-     - 16.74
-     - 12.23
-   * - ``scan_out[5]``, the worst bit of ``scan_out``
-     - 30.65
-     - 20.83
-     - 15.16
+     - 26.01
+     - 17.36
+     - 12.63
+   * - ``scan_out[12]``, the worst bit of ``scan_out``
+     - 27.07
+     - 18.01
+     - 12.75
    * - ``ring_so``
-     - 11.26
-     - 7.77
-     - 5.32
+     - 16.54
+     - 11.34
+     - 7.95
 
 .. end generated table: early-outputs
 
@@ -999,7 +998,7 @@ The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
 the recovery check at the reset synchronizer instead. Since the change to a
 bound of two core periods after run 015, flat timing allows two core periods
-less the block's own delay. In run 020 the model's arc allows an earlier
+less the block's own delay. In run 022 the model's arc allows an earlier
 arrival than flat timing at every corner, as the table shows, so timing with
 the model is pessimistic for ``rst_n``. The arc still allows a later arrival
 than the 488 ps budget of the port table, so keep ``rst_n`` within that
@@ -1007,27 +1006,27 @@ budget with a constraint of your own.
 
 .. begin generated table: reset-arrival (flow/integration_tables.py)
 
-.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 020 (commit 4218556)
+.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 022 (commit dfd8ca7)
    :header-rows: 1
 
    * - Corner
      - Flat timing
      - Recovery arc of the model
    * - SS
-     - 1,921.38
-     - 1,438.98
+     - 1,897.36
+     - 1,408.68
    * - TT
-     - 1,931.04
-     - 1,322.14
+     - 1,909.40
+     - 1,300.71
    * - FF
-     - 1,936.26
-     - 1,256.02
+     - 1,915.28
+     - 1,236.29
 
 .. end generated table: reset-arrival
 
 ``fakeram_256x128`` and ``fakeram_256x64`` have one typical Liberty view,
 which is read at every corner. Each model's header marks every arc whose
-paths pass through a macro as a typical-only estimate. In run 020, at every
+paths pass through a macro as a typical-only estimate. In run 022, at every
 corner, none of the worst paths from the inputs and to the outputs passes
 through a macro, so the arcs of the tables above rest on the standard-cell
 views only.
@@ -1035,14 +1034,14 @@ views only.
 Layout
 ~~~~~~
 
-The GDS of run 020 holds the top cell ``nantong_acq`` and 132 cells in all,
+The GDS of run 022 holds the top cell ``nantong_acq`` and 140 cells in all,
 the two macro cells included, with a database unit of 0.00025 um. The kit has
 no layout for its fakeram macros, so the GDS names their two cells where it
 places them but holds no structure for either. Merge the layout of your SRAMs
 under exactly these cell names, with its origin at the lower left corner of
 the outline of the kit's LEF (``FOREIGN ... 0 0``).
 
-.. list-table:: Macro cells without layout in the GDS, run 020
+.. list-table:: Macro cells without layout in the GDS, run 022
    :header-rows: 1
    :widths: 22 18 12 48
 

@@ -601,47 +601,47 @@ column from the final DEF of a build, and the release run will replace it.
      - Instances
      - Plan
      - Run 001, 4 lanes
-     - Run 020 (commit 4218556), 2 lanes
+     - Run 022 (commit dfd8ca7), 2 lanes
    * - Transform engine
      - ``u_fft``
      - 22,000
      - 33,236
-     - 33,734
+     - 33,879
    * - Crossbar
      - ``u_crossbar``
      - 3,000
      - 4,524
-     - 3,740
+     - 3,843
    * - Lanes
      - ``g_lane[*].u_lane``
      - 6,000
      - 16,788
-     - 8,773
+     - 8,715
    * - Peak unit
      - ``u_peak``
      - 7,000
      - 17,306
-     - 17,559
+     - 18,098
    * - Capture and code loader
      - ``u_capture``, ``u_code_load``
      - 3,000
      - 962
-     - 479
+     - 487
    * - Sequencer, ring, clock gates, reset synchronizers
      - ``u_sequencer``, ``u_ring``, ``u_gate_*``, ``u_reset_sync*``
      - 2,000
      - 1,336
-     - 1,522
+     - 1,573
    * - Macro ports
      - ``u_spectrum_*``, ``u_work_*``, ``u_code_0``, ``u_code_1``
      - 7,000
      - 4,908
-     - 8,485
+     - 8,975
    * - Top level
      - no unit prefix
      - none
      - 1,872
-     - 8,790
+     - 9,802
    * - Macros
      - ``u_*/u_macro``
      - 10
@@ -651,14 +651,14 @@ column from the final DEF of a build, and the release run will replace it.
      -
      - about 50,000
      - 80,942
-     - 83,092
+     - 85,382
 
 .. end generated table: placed-instances
 
-Synthesis at 2 lanes gives 71,769 cells in run 020, and most of the 11,313
-standard cells that the back end adds are the 7,086 hold buffers of the
+Synthesis at 2 lanes gives 71,808 cells in run 022, and most of the 13,564
+standard cells that the back end adds are the 8,937 hold buffers of the
 repairs after placement, after the clock tree and in the route stage. The
-top level of run 020 holds 3,078 of them, beside the clock-tree, port and
+top level of run 022 holds 4,017 of them, beside the clock-tree, port and
 repair buffers, tie cells, scan lockup latches and the owner multiplexers.
 Run 001 gives the reasons for the excess of the transform engine, the lanes
 and the peak unit over the plan.

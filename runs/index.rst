@@ -258,3 +258,13 @@ colours flat.
      - not routed
      - n/a
      - ``021_hold_margin_on_global_routes.rst``
+   * - 022
+     - af17de9 (layout), dfd8ca7 (checks)
+     - ``make signoff`` from an empty build; the ring's two requests cleared asynchronously; clock stage of run 020, hold margin 10 ps and slew margin 30% on the global routes, no ECO: SIGNOFF FAIL, 24 checks pass, setup met, hold open (-11.5 ps at FF, -20.3 ps at SS), clock slew (152.8 ps, 13 pins) and a new port skew miss (one register, 0.4 ps at SS), signal slew met
+     - +17.2
+     - 0
+     - -20.3 (SS)
+     - 0
+     - 0 (drc passes)
+     - 11,315
+     - ``022_ring_request_clears.rst``

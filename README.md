@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placement by unit of run 020](doc/layout.png)
+![Placement by unit of run 022](doc/layout.png)
 
-The picture is run 020's final database (277.056 x 173.160 um): the standard
+The picture is run 022's final database (277.056 x 173.160 um): the standard
 cells coloured by unit, the ten fakeram macros by name, and the reserved M7
 bands hatched, without the power grid (`flow/unit_image.py`, `make
 unit-image`, reduced to 64 colours). The logic fills the north half, and the
@@ -20,99 +20,90 @@ wrappers between them.
 
 ## Targets and results
 
-The block is not signed off. The figures come from run 020: `make signoff
-NUM_THREADS=12 SIGNOFF_FLAGS=--record` on commit 4218556, in a clone whose
-stages up to the clock tree were taken from run 018's build by their content
-stamps (their inputs are unchanged since commit 7ed0409), so it is not a run
-from an empty build. On this commit the clock nets are fixed on the global
-routes before the one detailed route (`flow/clock_routes.tcl`: leaves over
-40 ps at TT split, long trunks given repeaters), the route stage repairs hold
-there with a 10 ps margin, and the ECO is off (`ECO ?= 0`; its own route did
-not finish in runs 018 and 019). Its verdict is SIGNOFF OPEN: 24 checks pass,
-setup is met at every corner, and slack (hold), clocks (slew) and electrical
-(slew) are open, each under its row in `signoff/pending`
-(`runs/020_clock_nets_on_global_routes.rst`).
+The block is not signed off. The figures come from run 022: `make signoff
+NUM_THREADS=14 SIGNOFF_FLAGS=--record` from an empty build in a clone of
+commit af17de9, fast-forwarded during the route stage to commit dfd8ca7,
+whose changes (documents, the bench's `power_up` run and `make
+power-up-sim`) are inputs of no layout stage. The layout is therefore that of
+af17de9, and every `signoff` check and own check ran on dfd8ca7. On this
+commit the clock nets are fixed on the global routes before the one detailed
+route (`flow/clock_routes.tcl`), the route stage repairs hold there with a
+10 ps margin and slew with a 30% margin, and the ECO is off (`ECO ?= 0`).
+Its verdict was SIGNOFF FAIL: 24 checks pass, slack (hold) is open under its
+rows, clocks failed on clock slew (pending) and on port skew, a new miss of
+one register now in `signoff/pending`, and electrical failed only because its
+pending row matched nothing, so that row is removed
+(`runs/022_ring_request_clears.rst`).
 
-| Target | Requirement | Measured (run 020) | Source | State |
+| Target | Requirement | Measured (run 022) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +0.17 ps, met at every corner (no ECO) | `signoff` slack | met |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -12.2 ps at FF (39 and 45 endpoints), -4.9 ps at TT (4), -17.6 ps at SS (6, `scan_in[10]` to `u_peak`); recovery met (run 017: -19.9 ps at FF) | `signoff` slack | hold open (pending); recovery met |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew met at every corner; clock slew 90.7 ps at TT, 5 of 9,087 pins (run 017: 173.7 ps, 197 pins) | `signoff` clocks | port skew met; slew open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | 9 pins over 320 ps at SS, worst 0.336 ns, on signal nets (run 017: 8, worst 0.415 ns on the macro-row clock trunk); every port buffered | `signoff` electrical | slew open (pending); port buffers met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +17.2 ps, met at every corner (no ECO) | `signoff` slack | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -11.5 ps at FF (133 endpoints), -12.2 ps at TT (4), -20.3 ps at SS (4, `scan_in[10]` to `u_peak`); recovery and removal met, the ring's new asynchronous clears included | `signoff` slack | hold open (pending); recovery met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: `u_peak/s1_carry[20]_reg` 49.2 ps at SS, 51.0 at TT, 52.9 at FF (1 of 181; met in run 020); clock slew 152.8 ps at TT on 13 of 9,085 pins (run 020: 90.7 ps on 5) | `signoff` clocks | open (pending) |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit (run 020: 9 pins, worst 0.336 ns); every port buffered | `signoff` electrical | met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 83,092 (83,082 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.2% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | 85,382 (85,372 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.6% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
 | Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 18.2% (15,138 of 83,082) | `make block-report` | met |
+| SLVT share | at most 28% of cells | 17.8% (15,197 of 85,372) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.07% VDD, 1.31% VSS fed under each pad; one point a bump 2.05% VDD, 2.09% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.454 mW, capture 3.451 mW, workload 30.277 mW (11.4% and 11.4%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access); 7.96 mW at the requirements' figures scaled by the workload's access rates (`doc/power_table.rst`, run 020) | `signoff --only power` per workload, `make power-ratios`, `make power-table` | met |
-| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each), the test protocol kept (`scan_en` and `test_mode` settled at least 9.28 ns before every edge); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 020's final netlist, `scan_en` low | met on the final netlist |
-| Bench | reports equal the model | 15 of 15 items | `signoff` bench | met |
-| Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (22 of 22) pass on the routed netlist | `signoff` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass; survivors 6, 22, 27 and 100 | `signoff` mutants | met |
-| Coverage | 90% of lines and branches | met (3 of 3 items) | `signoff` coverage | met |
+| Static IR drop | at most 2.4% | 1.07% VDD, 1.20% VSS fed under each pad; one point a bump 2.03% VDD, 1.96% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.504 mW, capture 3.500 mW, workload 29.752 mW (11.8% and 11.8%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
+| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 022's final netlist, `scan_en` low | met on the final netlist |
+| Power-up | no configuration taken before a ring write, whichever reset is released first | `+test=power_up` passes in the bench and in gatesim; `make power-up-sim` passes 18 of 18 runs from all ones and random starts | `signoff` bench and gatesim, `make power-up-sim` | met |
+| Bench | reports equal the model | 16 of 16 items | `signoff` bench | met |
+| Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) pass on the routed netlist | `signoff` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass (90% and 95%); survivors 6, 22, 27 and 100 | `signoff` mutants | met |
+| Coverage | 90% of lines and branches | met (3 of 3 items; 99.0% of lines, 98.9% of branches) | `signoff` coverage | met |
 
 The exit criterion, peak reports of the final netlist equal to the reference
 model on the sustained search, is `signoff`'s gatesim item: it runs every
 bench run, `+test=workload` among them, on the final netlist of
-`final.odb` (routed, scan stitched, `scan_en` held low), and passed 22 of 22
-in run 020.
+`final.odb` (routed, scan stitched, `scan_en` held low), and passed 24 of 24
+in run 022.
 
 ## Status
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
-model; mutants and coverage, both in CI; constraints by mode; the flow from
-synthesis to GDS and the views; routing, DRC, LVS, parasitics and IR (with
-one point a bump too) clean; port skew; equivalence and the rtl check on the
-routed netlist of the current RTL; the hand-off views with the abstract's
-open M7 bands and their checks; the project's own scripts, each seen to fail
-on its bad inputs.
+model; the power-up order of the two resets (the ring's two request
+flip-flops clear asynchronously, and `+test=power_up` with `make
+power-up-sim` checks it); mutants and coverage, both in CI; constraints by
+mode; the flow from synthesis to GDS and the views, from an empty build in
+run 022; routing, DRC, LVS, parasitics, signal slew and IR (with one point a
+bump too) clean; equivalence and the rtl check on the routed netlist of the
+current RTL; the hand-off views with the abstract's open M7 bands and their
+checks; the project's own scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067. The changes since then,
 RC-1 to RC-3 in the design review, rest on run 013's reports and were routed
-in run 015; RC-4 rests on run 015's and was routed in run 017. The outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7
-track triples wide), is the frozen one.
+in run 015; RC-4 rests on run 015's and was routed in run 017; the
+asynchronous clears of the ring's two requests were routed in run 022. The
+outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7 track triples
+wide), is the frozen one.
 
-Open, each in `signoff/pending` with its figure (run 020, without the ECO):
-- Hold -12.2 ps at FF (39 endpoints; the ten reported are crossbar to
-  spectrum-bank registers, FFT to work-bank port registers and paths inside
-  `u_ring`), -4.9 ps at TT and -17.6 ps at SS (`scan_in[10]` to
-  `u_peak/state[2]_reg/SI`). The route stage read +4.7 ps at FF on the
-  global routes after its repair with a 10 ps margin, and -12.4 ps on its
-  extraction: the margin has to cover a gap of about 17 ps, or the repair has
-  to read an extraction. In the SS miss the input delay counts from the port
-  registers' mean clock arrival (415.0 ps at SS), and the capture register is
-  clocked at 496.2 ps through `u_gate_peak`'s chain of ten delay buffers and
-  two balance pads, with only the port's input buffer on the data side. The
-  route stage's hold repair, with SS loaded, left it; why was not traced.
-- Clock slew 90.7 ps at TT on 5 pins (run 017: 173.7 ps on 197), leaves of
-  `u_work_a_0`'s port registers, which the clock stage's global routes read
-  at 38.2 ps or less.
-- Signal slew: 9 pins over 320 ps at SS, worst 0.336 ns, on signal nets that
-  the route stage's repair read within its margin on the global routes; the
-  macro-row clock trunk of run 017 is no longer among them.
-- The routed clock skew grew from 146.6 ps (run 017) to 194.0 ps at SS with
-  the trunk repeaters, though port skew still passes.
-- The ECO cannot close these misses on this block: three ECO routes (runs
-  017, 018 and 019) did not finish, and it is off by default (`ECO ?= 0`).
-- Run 020 took its stages up to the clock tree from run 018's build by their
-  stamps. Run 021, from an empty build, was stopped in the route stage's
-  first hold repair, which faced 6,767 endpoints under its 20 ps margin on
-  the global routes (`runs/021_hold_margin_on_global_routes.rst`): the bank
-  trees of the macro row clock the port registers of `u_spectrum_1` about
-  350 ps after their macro at SS there, through a one-sink balance pad and a
-  60 um trunk segment. The clock stage now strengthens such pads and puts a
-  repeater every 30 um, which on the global routes took the clock sink pins
-  over 60 ps at TT from 18 to 0 and hold at SS from -138.1 to -105.1 ps, and
-  setup from -30.5 to -61.0 ps; it has not been routed. A run from an empty
-  build on one commit is still to be made.
+Open, each in `signoff/pending` with its figure (run 022, without the ECO):
+- Hold -11.5 ps at FF (133 endpoints, FFT to work-bank port registers among
+  them), -12.2 ps at TT and -20.3 ps at SS (`scan_in[10]` to
+  `u_peak/state[3]_reg/SI`). The route stage read +10.0 ps at FF on the
+  global routes after its repair with a 10 ps margin, and -11.2 ps on its
+  extraction, a gap of 21 ps (17 ps in run 020). Margins of 20 and 25 ps put
+  6,800 to 9,900 endpoints under repair, which did not finish in an hour
+  (run 021), and three ECO routes (runs 017 to 019) did not finish. A hold
+  ECO that repairs on the route stage's extraction alone (`ECO=1
+  ECO_STRUCTURE=0`) is the next attempt.
+- Clock slew 152.8 ps at TT on 13 pins (run 020: 90.7 ps on 5), ten of them
+  on the leaf of `u_work_a_0`'s port write-data registers, which the clock
+  stage's global routes read at 38.6 ps or less.
+- Port skew: one port register, `u_peak/s1_carry[20]_reg`, 0.4 to 4.1 ps
+  outside the 48.8 ps window at SS, TT and FF (met in run 020).
+- The three attempts on hold and clock slew since run 017 are in runs 018 to
+  022; each miss stays listed with its best figure.
 
-The figures in this file come from run 020 unless a row names another run.
+The figures in this file come from run 022 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -129,9 +120,20 @@ Known weaknesses, listed and not yet fixed:
   and `make shift-sim` asserts that protocol around one capture edge. The
   flow's false path from both ports to `ring_clk` flip-flops leaves those
   paths unbounded.
+- The bench's power-up run (`+test=power_up`) holds `test_mode` high for a
+  picosecond while it asserts the resets, so that the core's asynchronous
+  clears see an edge in simulation even where the synchronizer's output
+  starts low; silicon clears by level. Before a ring write the run sees only
+  the enable field, through `smp_ready`. On copies of the RTL with either
+  fault put back, random starts showed the configuration fault on 2 of 8
+  seeds and the status fault on 5 of 8, and the all-ones start showed both
+  (`make power-up-sim`, `tests/cases/bench_bad/ring_*.txt`).
+- A configuration update on one of the last two `ring_clk` edges before
+  `ring_rst_n` is low may not reach the core, because the request clears as
+  soon as the reset falls (interface, Where requests meet).
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 83,092 instances routed (run 020) against the plan's
+- The block is 85,382 instances routed (run 022) against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
 - The clock tree is balanced on the placement estimate (91.4 ps of skew at
   SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
@@ -193,11 +195,11 @@ Known weaknesses, listed and not yet fixed:
   the README shows the unit picture instead.
 - The integration guide's figures (pins, insertion delays, IR, timing models),
   its power table and the specification's placed instances by unit come from
-  run 020, which is not a run from an empty build. `make integration-tables`
-  (`flow/integration_tables.py`) rewrites the figure tables from any finished
-  build, and the release run is to replace them.
-- The lock check was N/A in run 017's clone, which had no lock beside it; CI
-  runs it.
+  run 022 (`make integration-tables INTEGRATION_RUN="run 022 (commit
+  dfd8ca7)"`, `flow/integration_tables.py`); the release run is to replace
+  them.
+- The lock check was N/A in the clones of runs 017 to 022, which had no lock
+  beside them; CI runs it.
 
 ## Using the repository
 
@@ -208,16 +210,17 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: sign-off lock, design, bench, coverage and mutants on the RTL, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan checks |
+| `make test` | The test command that CI runs: sign-off lock, design, bench, coverage and mutants on the RTL, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan checks, and `make power-up-sim` |
+| `make power-up-sim` | Builds the bench with Verilator `--x-initial unique` and runs `+test=power_up` in both reset orders from all ones and from eight random starts (`POWER_UP_SEEDS`); fails on any failed run or missing tool (about 70 s) |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitching, repair and detailed placement |
-| `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the timing ECO on the routed database (off unless `ECO=1`) |
+| `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the timing ECO on the routed database (off unless `ECO=1`; `ECO_STRUCTURE=0` leaves out its structural phase, so that it repairs slew and hold alone on the route stage's extraction) |
 | `make views` | The hand-off views from the final database in `build/nantong_acq/views/`: GDS, the abstract with the reserved M7 bands open, netlist, the SDC of each mode, and timing models and parasitics at SS, TT and FF. It fails when the abstract check fails |
 | `make abstract-check`, `make views-check` | The abstract against the reserved M7 bands and M7 metal of the final database, and each timing model against flat timing of the routed block at SS, TT and FF |
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database to the finish unchanged, as run 008 did |
-| `make power-table POWER_TABLE_RUN="run 020 (commit 4218556)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
-| `make integration-tables INTEGRATION_RUN="run 020 (commit 4218556)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
+| `make power-table POWER_TABLE_RUN="run 022 (commit dfd8ca7)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make integration-tables INTEGRATION_RUN="run 022 (commit dfd8ca7)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
 | `make unit-image` | Draws `runs/nantong_acq_units.png` from `final.def`: the standard cells coloured by unit, the macros by name and the reserved M7 bands, without the power grid. The finish stage draws it too |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, abstract and timing models, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
