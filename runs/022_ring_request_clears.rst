@@ -75,7 +75,8 @@ The verdict
    electrical: no pin over its limit; the pending row for slew matched nothing
    ir:         1.07% VDD and 1.20% VSS (limit 2.4%)
    gatesim:    24 of 24, the power_up run on the synthesized and the final netlist included
-   own:        utilization 52.6%, SLVT 17.8%, gated flip-flops 96.6%; 85,382 placed instances
+   own:        utilization 52.6%, SLVT 17.8%, gated flip-flops 96.6%, idle 11.8% and capture 11.8% of the
+               workload's standard-cell power, 16 chains flushed; every own check passes
 
 The routed clock (``final_clock_report.txt``, SS, min / max / mean / skew):
 ``clk`` over its 8,946 registers 440.9 / 621.4 / 504.7 / 180.5 ps, against
