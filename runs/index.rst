@@ -268,3 +268,13 @@ colours flat.
      - 0 (drc passes)
      - 11,315
      - ``022_ring_request_clears.rst``
+   * - 023
+     - fb6c20e
+     - ``make signoff ECO=1 ECO_STRUCTURE=0`` on run 022's route (stages taken by their stamps): hold repaired on the extraction alone, 909 nets changed; the ECO's detailed route stopped with DRT-1231 on two untouched ``u_peak`` registers, and its second attempt stalled at 1,081 violations (691 clock-to-rail spacing on M1 and M2); stopped in the fallback full route, no sign-off verdict
+     - +15.9 (route)
+     - 0
+     - -11.2 (FF, route)
+     - 0
+     - 1,081 (ECO route)
+     - n/a
+     - ``023_hold_eco_on_extraction.rst``

@@ -93,15 +93,20 @@ Open, each in `signoff/pending` with its figure (run 022, without the ECO):
   extraction, a gap of 21 ps (17 ps in run 020). Margins of 20 and 25 ps put
   6,800 to 9,900 endpoints under repair, which did not finish in an hour
   (run 021), and three ECO routes (runs 017 to 019) did not finish. A hold
-  ECO that repairs on the route stage's extraction alone (`ECO=1
-  ECO_STRUCTURE=0`) is the next attempt.
+  ECO on the route stage's extraction alone (`ECO=1 ECO_STRUCTURE=0`, run
+  023) changed 909 nets, and its detailed route stopped with DRT-1231 on two
+  untouched `u_peak` registers and then stalled at 1,081 violations, most of
+  them clock nets against the M1 and M2 rails
+  (`runs/023_hold_eco_on_extraction.rst`).
 - Clock slew 152.8 ps at TT on 13 pins (run 020: 90.7 ps on 5), ten of them
   on the leaf of `u_work_a_0`'s port write-data registers, which the clock
   stage's global routes read at 38.6 ps or less.
 - Port skew: one port register, `u_peak/s1_carry[20]_reg`, 0.4 to 4.1 ps
   outside the 48.8 ps window at SS, TT and FF (met in run 020).
-- The three attempts on hold and clock slew since run 017 are in runs 018 to
-  022; each miss stays listed with its best figure.
+- The attempts on hold and clock slew since run 017 are in runs 018 to 023;
+  each miss stays listed with its figure of run 022, the only routed database
+  of the current RTL. The best figures were -11.5 ps at FF (run 022) and
+  -17.6 ps at SS (run 020) for hold, and 90.7 ps (run 020) for clock slew.
 
 The figures in this file come from run 022 unless a row names another run.
 
@@ -165,7 +170,7 @@ Known weaknesses, listed and not yet fixed:
   judging it.
 - The ECO now keeps the wires of the nets that it did not change, but its
   detailed route still went over the whole block at the pace of a full route
-  in runs 015 to 017, and its last round can only swap thresholds. Run 016 shows
+  in runs 015 to 017 and 023, and its last round can only swap thresholds. Run 016 shows
   why: its hold repair changed the pins of 11,148 nets, whose wires the
   global router's incremental end removes, so the detailed route had about a
   seventh of the block to route (passes of 36.9, 33.6 and 17.0 minutes). In
