@@ -78,6 +78,10 @@ The verdict
    own:        utilization 52.6%, SLVT 17.8%, gated flip-flops 96.6%, idle 11.8% and capture 11.8% of the
                workload's standard-cell power, 16 chains flushed; every own check passes
 
+With the new pending rows (a port-skew row, the electrical row removed),
+``signoff run --only clocks,electrical,slack`` on this build read electrical
+PASS (13 of 13), slack OPEN (42 of 48) and clocks OPEN (11 of 16).
+
 The routed clock (``final_clock_report.txt``, SS, min / max / mean / skew):
 ``clk`` over its 8,946 registers 440.9 / 621.4 / 504.7 / 180.5 ps, against
 430.2 / 624.2 / 477.9 / 194.0 ps in run 020.

@@ -33,7 +33,10 @@ Its verdict was SIGNOFF FAIL: 24 checks pass, slack (hold) is open under its
 rows, clocks failed on clock slew (pending) and on port skew, a new miss of
 one register now in `signoff/pending`, and electrical failed only because its
 pending row matched nothing, so that row is removed
-(`runs/022_ring_request_clears.rst`).
+(`runs/022_ring_request_clears.rst`). With this commit's rows, `signoff run
+--only clocks,electrical,slack` on run 022's build reads electrical PASS and
+clocks and slack OPEN, so the misses left are hold, clock slew and the port
+skew of one register, each under its row.
 
 | Target | Requirement | Measured (run 022) | Source | State |
 |---|---|---|---|---|
