@@ -415,10 +415,14 @@ Where requests meet
      - The bits shifted so far are lost. The core and the search are not
        disturbed, and an update reads status 0 until the core's status has
        arrived again (see `Resets`_).
-   * - A configuration update on one of the last two ``ring_clk`` edges
-       before ``ring_rst_n`` is low
-     - The core may not take it. A configuration is taken whole or not at
-       all, so write it again after the reset.
+   * - A configuration update that has not taken effect when ``ring_rst_n``
+       falls
+     - The core may not take it. This can happen to an update on one of the
+       last two ``ring_clk`` edges before ``ring_rst_n`` is low. For an update
+       that waits for a running transfer, it can happen until seven ring
+       periods after the update, and for an update made during a core reset,
+       until seven ring periods after the release. A configuration is taken
+       whole or not at all, so write it again after the reset.
    * - An access in the first cycle after ``rst_n`` rises
      - Held off until the configuration has arrived again; then taken.
    * - A shift on the first ``ring_clk`` edge after ``ring_rst_n`` rises

@@ -107,6 +107,8 @@ module acq_ring
     end
   end
 
+  // An update waits here while a transfer runs or a core reset holds one; a ring reset drops it, and the
+  // core keeps the configuration that it last took
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_pending <= 1'b0;

@@ -136,9 +136,12 @@ Known weaknesses, listed and not yet fixed:
   fault put back, random starts showed the configuration fault on 2 of 8
   seeds and the status fault on 5 of 8, and the all-ones start showed both
   (`make power-up-sim`, `tests/cases/bench_bad/ring_*.txt`).
-- A configuration update on one of the last two `ring_clk` edges before
-  `ring_rst_n` is low may not reach the core, because the request clears as
-  soon as the reset falls (interface, Where requests meet).
+- A configuration update that has not taken effect when `ring_rst_n` falls
+  may not reach the core: one on the last two `ring_clk` edges before the
+  reset, one that waits for a running transfer until seven ring periods after
+  the update, and one made during a core reset until seven ring periods after
+  the release (interface, Where requests meet). Write the configuration again
+  after a ring reset.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
 - The block is 85,382 instances routed (run 022) against the plan's
