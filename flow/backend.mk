@@ -14,7 +14,7 @@ UNIT_IMAGE ?= runs/nantong_acq_units.png
 DRAW_UNITS = $(KLAYOUT) -zz -rd def_file=$(BUILD_DIR)/final.def -rd lef_files="$(STREAM_LEFS)" \
     -rd image_file=$(UNIT_IMAGE) -rd width=640 -r flow/unit_image.py
 
-.PHONY: cts clock-routes route eco finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare integration-tables
+.PHONY: cts clock-routes route eco eco-fix finish unit-image views abstract-check views-check signoff own-checks final-clock-report clock-report rc-compare integration-tables
 
 # Clock tree and its report
 # The report has a stamp of its own, so that a change to the report does not build the tree again.
@@ -87,11 +87,25 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(call stage,eco,ECO_PHASE=repair $(RUN) flow/eco.tcl)
 	$(call stage,eco_apply,$(RUN) flow/eco_apply.tcl)
 
+# Targeted ECO on the routed database: clock leaves back on the clock stage's guides, SLVT buffers on
+# the clock paths of late port registers, and hold buffers beside the endpoints that miss
+# (flow/eco_fix.tcl). ECO_FIX=0 passes eco.odb on unchanged.
+eco-fix: $(BUILD_DIR)/eco_fix.odb
+
+ECO_FIX ?= 1
+export ECO_FIX
+
+$(BUILD_DIR)/eco_fix.hash: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,$@,flow/eco_fix.tcl flow/spef_filter.py $(BUILD_DIR)/eco.odb $(BUILD_DIR)/clock_routes.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO=$(ECO) ECO_FIX=$(ECO_FIX))
+
+$(BUILD_DIR)/eco_fix.odb: $(BUILD_DIR)/eco_fix.hash
+	$(call stage,eco_fix,$(RUN) flow/eco_fix.tcl)
+
 # Fill, final database, GDS and pictures
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,$@,flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py $(BUILD_DIR)/eco.odb,)
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco_fix.odb FORCE
+	$(call stamp,$@,flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py $(BUILD_DIR)/eco_fix.odb,)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(call stage,finish,$(RUN) flow/finish.tcl)
