@@ -134,7 +134,10 @@ set ::leaf_slew 50.0
 # one-corner sessions, whose port budgets count from another reference register (run 022: -16.0 against
 # -20.3 ps at SS, -8.8 against -12.2 ps at TT), so the target is higher there.
 set ::hold_target {ff 3.0 tt 8.0 ss 8.0}
-set ::setup_floor 5.0
+# Setup at SS must stay met in this session, whose worst setup read 1.3 ps under sign-off's on run 022's
+# database (15.9 against 17.2 ps), and 6.5 ps under it once u_peak's late leaf and the repeater above it
+# had SLVT buffers (3.5 against 10.0 ps, sign-off's timing in a scratch session).
+set ::setup_floor 0.0
 set ::hold_cell BUFx2_ASAP7_75t_L
 
 # Record each net's pins, so that only changed nets are routed again
