@@ -393,13 +393,24 @@ dict for {name count} $needs {
     }
     dict incr counts $count
 }
+# One free site on each side of every new buffer
+# Legalized against their locked neighbours, the buffers of run 024's first attempt left 43 violations
+# that fifty passes of the detailed router did not remove, 22 of them M2 shorts between a buffer's net
+# and a neighbour's at a pin.
+set padded 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
 detailed_placement
 check_placement
 set listing {}
 dict for {count endpoints} [lsort -stride 2 -integer $counts] {
     lappend listing "$endpoints with $count"
 }
-note "hold      [dict size $needs] endpoints under the target ($::hold_target ps); $inserted buffers ([join $listing {, }]); [llength $skipped] left for setup[expr {[llength $skipped] ? ": [join $skipped {, }]" : ""}]"
+note "hold      [dict size $needs] endpoints under the target ($::hold_target ps); $inserted buffers ([join $listing {, }]), $padded new cells with a free site either side; [llength $skipped] left for setup[expr {[llength $skipped] ? ": [join $skipped {, }]" : ""}]"
 set changed [mixed_parasitics]
 note "hold      estimate after legalization, $changed routed nets changed: [timing_line] (extraction, placement estimates for changed nets)"
 set overflow_report $build/eco_fix_congestion.rpt
