@@ -224,7 +224,8 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 | `make test` | The test command that CI runs: sign-off lock, design, bench, coverage and mutants on the RTL, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan checks, and `make power-up-sim` |
 | `make power-up-sim` | Builds the bench with Verilator `--x-initial unique` and runs `+test=power_up` in both reset orders from all ones and from eight random starts (`POWER_UP_SEEDS`); fails on any failed run or missing tool (about 70 s) |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitching, repair and detailed placement |
-| `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the timing ECO on the routed database (off unless `ECO=1`; `ECO_STRUCTURE=0` leaves out its structural phase, so that it repairs slew and hold alone on the route stage's extraction) |
+| `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the two-phase timing ECO on the routed database (off unless `ECO=1`; `ECO_STRUCTURE=0` leaves out its structural phase, so that it repairs slew and hold alone on the route stage's extraction; it last ran in run 023, at commit fb6c20e) |
+| `make eco-fix` | The targeted ECO on the routed database (`flow/eco_fix.tcl`, on unless `ECO_FIX=0`): clock nets with a sink over 50 ps at TT get the clock stage's global routes back and are routed again, late port registers get SLVT buffers on their clock path while setup at SS stays met, and hold endpoints get buffers beside their pin; only the changed nets are routed again, with the tree's non-default rules off for that route |
 | `make views` | The hand-off views from the final database in `build/nantong_acq/views/`: GDS, the abstract with the reserved M7 bands open, netlist, the SDC of each mode, and timing models and parasitics at SS, TT and FF. It fails when the abstract check fails |
 | `make abstract-check`, `make views-check` | The abstract against the reserved M7 bands and M7 metal of the final database, and each timing model against flat timing of the routed block at SS, TT and FF |
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
