@@ -14,9 +14,9 @@
 #   some corner gets faster (SLVT) copies of the buffers on its clock path, from its leaf up, one at a
 #   time, as long as setup at SS stays at ::setup_floor ps or more. A swap between LVT and SLVT keeps the
 #   cell's footprint and pins, so no wire changes.
-# * Hold. Every endpoint under ::hold_target ps at some corner (::hold_port_target ps on paths from an
-#   input port) gets buffers beside its pin, where its setup slack at SS leaves room for them. Only the
-#   new buffers move in legalization, and only the nets whose pins changed are routed again.
+# * Hold. Every endpoint under ::hold_target ps at some corner gets buffers beside its pin, where its
+#   setup slack at SS leaves room for them. Only the new buffers move in legalization, and only the nets
+#   whose pins changed are routed again.
 #
 # The decisions read the route stage's extraction. Sign-off's own timing, after this stage, is what
 # judges the result.
@@ -130,15 +130,13 @@ note "before    [timing_line] (route extraction)"
 set ::port_limit 48.8
 set ::port_target 40.0
 set ::leaf_slew 50.0
-# Hold targets, in ps at each corner, for paths between registers and for paths from an input port
-# On run 022's database with 3 ps at FF and 8 ps at SS and TT everywhere (run 024, first routed
-# attempt), sign-off read hold at -1.2 ps at FF on 5 endpoints that had no new buffer (u_fft/pk_data to
-# u_work_b_1/port_wdata), and -1.5 ps at SS from scan_in[12] to u_peak/res_data[30]_reg. Paths from
-# an input port read differently here than in sign-off's one-corner sessions, whose port budgets count
-# from another reference register (run 022: -16.0 against -20.3 ps at SS, -8.8 against -12.2 ps at TT),
-# so their target is the widest.
-set ::hold_target {ff 6.0 tt 6.0 ss 6.0}
-set ::hold_port_target 15.0
+# The multi-corner session reads hold on input ports about 4 ps better at SS and TT than sign-off's
+# one-corner sessions, whose port budgets count from another reference register (run 022: -16.0 against
+# -20.3 ps at SS, -8.8 against -12.2 ps at TT), so the target is higher there. With these targets sign-off
+# read hold at -1.2 ps at FF on five endpoints that had no new buffer and -1.5 ps at SS from
+# scan_in[12] (run 024). Wider ones, 6 ps between registers and 15 ps from input ports (run 025), put
+# 673 buffers in, and the detailed route stalled at 73 violations, 41 of them shorts at new buffers' pins.
+set ::hold_target {ff 3.0 tt 8.0 ss 8.0}
 # Setup at SS must stay met in this session, whose worst setup read 1.3 ps under sign-off's on run 022's
 # database (15.9 against 17.2 ps), and 6.5 ps under it once u_peak's late leaf and the repeater above it
 # had SLVT buffers (3.5 against 10.0 ps, sign-off's timing in a scratch session).
@@ -361,15 +359,11 @@ global_route -start_incremental
 set needs {}
 set pins {}
 foreach scene {ff tt ss} {
+    set target [dict get $::hold_target $scene]
     foreach path [sta::find_timing_paths -path_delay min -scenes [sta::find_scene $scene] \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max $::hold_port_target] {
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
         set pin [get_property $path endpoint]
         if {[$pin is_top_level_port]} {
-            continue
-        }
-        set target [expr {[[get_property $path startpoint] is_top_level_port] ? $::hold_port_target \
-            : [dict get $::hold_target $scene]}]
-        if {[get_property $path slack] >= $target} {
             continue
         }
         set name [get_full_name $pin]
@@ -419,7 +413,7 @@ set listing {}
 dict for {count endpoints} [lsort -stride 2 -integer $counts] {
     lappend listing "$endpoints with $count"
 }
-note "hold      [dict size $needs] endpoints under the target ($::hold_target ps, $::hold_port_target ps from input ports); $inserted buffers ([join $listing {, }]), $padded new cells with a free site either side; [llength $skipped] left for setup[expr {[llength $skipped] ? ": [join $skipped {, }]" : ""}]"
+note "hold      [dict size $needs] endpoints under the target ($::hold_target ps); $inserted buffers ([join $listing {, }]), $padded new cells with a free site either side; [llength $skipped] left for setup[expr {[llength $skipped] ? ": [join $skipped {, }]" : ""}]"
 set changed [mixed_parasitics]
 note "hold      estimate after legalization, $changed routed nets changed: [timing_line] (extraction, placement estimates for changed nets)"
 set overflow_report $build/eco_fix_congestion.rpt
