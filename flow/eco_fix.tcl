@@ -14,12 +14,12 @@
 #   some corner gets faster (SLVT) copies of the buffers on its clock path, from its leaf up, one at a
 #   time, as long as setup at SS stays at ::setup_floor ps or more. A swap between LVT and SLVT keeps the
 #   cell's footprint and pins, so no wire changes.
-# * Hold. Every endpoint under ::hold_target ps at some corner gets buffers beside its pin, where its
-#   setup slack at SS leaves room for them. Only the new buffers move in legalization, and only the nets
-#   whose pins changed are routed again.
+# * Hold. Every endpoint under ::hold_target ps at some corner gets a buffer beside its pin, in rounds,
+#   where its setup slack at SS leaves room for it. Only the new buffers move in legalization, and only
+#   the nets whose pins changed are routed again.
 #
-# The decisions read the route stage's extraction. Sign-off's own timing, after this stage, is what
-# judges the result.
+# The decisions read the route stage's extraction, with placement estimates for the nets that this stage
+# changes. Sign-off's own timing, after this stage, is what judges the result.
 
 set build $::env(BUILD_DIR)
 set fix $::env(ECO_FIX)
@@ -132,10 +132,7 @@ set ::port_target 40.0
 set ::leaf_slew 50.0
 # The multi-corner session reads hold on input ports about 4 ps better at SS and TT than sign-off's
 # one-corner sessions, whose port budgets count from another reference register (run 022: -16.0 against
-# -20.3 ps at SS, -8.8 against -12.2 ps at TT), so the target is higher there. With these targets sign-off
-# read hold at -1.2 ps at FF on five endpoints that had no new buffer and -1.5 ps at SS from
-# scan_in[12] (run 024). Wider ones, 6 ps between registers and 15 ps from input ports (run 025), put
-# 673 buffers in, and the detailed route stalled at 73 violations, 41 of them shorts at new buffers' pins.
+# -20.3 ps at SS, -8.8 against -12.2 ps at TT), so the target is higher there.
 set ::hold_target {ff 3.0 tt 8.0 ss 8.0}
 # Setup at SS must stay met in this session, whose worst setup read 1.3 ps under sign-off's on run 022's
 # database (15.9 against 17.2 ps), and 6.5 ps under it once u_peak's late leaf and the repeater above it
