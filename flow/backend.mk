@@ -90,7 +90,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 # Targeted ECO on the routed database: clock leaves back on the clock stage's guides, SLVT buffers on
 # the clock paths of late port registers, and hold buffers beside the endpoints that miss
 # (flow/eco_fix.tcl). ECO_FIX=0 passes eco.odb on unchanged.
-eco-fix: $(BUILD_DIR)/eco_fix_hold.odb
+eco-fix: $(BUILD_DIR)/eco_fix_swap.odb
 
 ECO_FIX ?= 1
 export ECO_FIX
@@ -108,11 +108,18 @@ $(BUILD_DIR)/eco_fix_hold.hash: $(BUILD_DIR)/eco_fix.odb FORCE
 $(BUILD_DIR)/eco_fix_hold.odb: $(BUILD_DIR)/eco_fix_hold.hash
 	$(call stage,eco_fix_hold,$(RUN) flow/eco_fix_hold.tcl)
 
+# Last round of the targeted ECO: threshold swaps for hold, no route (flow/eco_fix_swap.tcl)
+$(BUILD_DIR)/eco_fix_swap.hash: $(BUILD_DIR)/eco_fix_hold.odb FORCE
+	$(call stamp,$@,flow/eco_fix_swap.tcl $(BUILD_DIR)/eco_fix_hold.odb $(CONSTRAINTS),SDC=$(SDC) NUM_THREADS=$(NUM_THREADS) ECO_FIX=$(ECO_FIX))
+
+$(BUILD_DIR)/eco_fix_swap.odb: $(BUILD_DIR)/eco_fix_swap.hash
+	$(call stage,eco_fix_swap,$(RUN) flow/eco_fix_swap.tcl)
+
 # Fill, final database, GDS and pictures
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco_fix_hold.odb FORCE
-	$(call stamp,$@,flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py $(BUILD_DIR)/eco_fix_hold.odb,)
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco_fix_swap.odb FORCE
+	$(call stamp,$@,flow/finish.tcl flow/stream_gds.py flow/layout_image.py flow/unit_image.py $(BUILD_DIR)/eco_fix_swap.odb,)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/finish.hash
 	$(call stage,finish,$(RUN) flow/finish.tcl)

@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
-read_db $build/eco_fix_hold.odb
+read_db $build/eco_fix_swap.odb
 set block [ord::get_db_block]
 
 # Fill the rows
