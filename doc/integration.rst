@@ -13,18 +13,22 @@ document, and its function in the specification.
 Every figure here names the run that made it. Each table of figures names
 its run in its title, and ``make integration-tables`` writes these tables
 anew from a finished build folder (see `Updating the figures`_). A figure in a
-sentence comes from run 022 unless the sentence names another run. Run 022 is
-``make signoff`` from an empty build folder, with the layout of commit af17de9
-and every check on commit dfd8ca7, whose changes are inputs of no layout
-stage. The block is not signed off. Its open items (hold in both modes, clock
-slew at TT and the port skew of one register) stand in ``signoff/pending``
-with their figures. The release run will replace these figures.
+sentence comes from run 024 unless the sentence names another run. Run 024 is
+``make signoff`` on commit 8e6dee7 with the layout of run 022 (commit af17de9,
+from an empty build folder) up to the route, followed by the first round of
+the targeted ECO on the routed block and every later stage and check. Runs
+026 and 027 added a second hold round (80 buffers) and one threshold swap on
+that database, and run 027 is signed off: ``signoff`` gave SIGNOFF PASS on it
+(commit 85d6e3c). Its own checks had not finished when this guide was
+written, so the tables other than the power table, and the sentences without
+a run name, describe run 024's database; the power table and the timing
+figures of the Clocks section name run 027. The release run will replace these figures.
 
 Outline and orientation
 -----------------------
 
 The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1), and
-its core area is 272.592 x 168.480 um (run 022). Its origin is the lower left
+its core area is 272.592 x 168.480 um (run 024). Its origin is the lower left
 corner, and in its own orientation (R0) north is +y. Eight of the ten macros
 stand in a row along the south edge, and the two macros of the code store sit
 in the logic of the north band, under the code pins.
@@ -53,7 +57,7 @@ DEF give every pin exactly.
 
 .. begin generated table: signal-pins (flow/integration_tables.py)
 
-.. list-table:: Signal pins, run 022 (commit dfd8ca7)
+.. list-table:: Signal pins, run 024 (commit 8e6dee7)
    :header-rows: 1
    :widths: 22 8 8 8 30 24
 
@@ -191,12 +195,12 @@ output, and each port has a buffer and a register next to its pin. Keep your
 drivers and loads within those.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which
-are 1.9 um wide in run 022. On each layer the two nets alternate, and the
+are 1.9 um wide in run 024. On each layer the two nets alternate, and the
 table gives the number and centres of each net's straps.
 
 .. begin generated table: supply-pins (flow/integration_tables.py)
 
-.. list-table:: Supply pins, run 022 (commit dfd8ca7)
+.. list-table:: Supply pins, run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Pin
@@ -233,7 +237,7 @@ Routing over the block
 M7 is vertical, and its tracks are counted from the west edge in periods of
 150 (9.6 um). The first 50 tracks of every period are reserved for your
 front-end control and tracking buses, and the final partial period reserves
-its first third. In run 022 the block has 4,329 M7 tracks at a 0.064 um pitch
+its first third. In run 024 the block has 4,329 M7 tracks at a 0.064 um pitch
 from x = 0.016 um, and 1,443 of them (33.3%) are reserved, in the 29 bands of
 the table that cross the block from south to north. The block puts no metal
 of any kind in them: no wire, via, strap, pin or fill. Each band covers the
@@ -243,7 +247,7 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 
 .. begin generated table: m7-bands (flow/integration_tables.py)
 
-.. list-table:: Reserved M7 bands, run 022 (commit dfd8ca7)
+.. list-table:: Reserved M7 bands, run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Band
@@ -262,11 +266,11 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 .. end generated table: m7-bands
 
 The free 6.432 um between two bands hold the block's own M7 signal wires and,
-in run 022, one VDD and one VSS strap 0.544 um wide. Over the block, your
+in run 024, one VDD and one VSS strap 0.544 um wide. Over the block, your
 signal wiring uses the reserved M7 bands only.
 
 ``make m7-check`` found no metal on a reserved track, and no signal metal on M8
-or M9, on run 022's final database. ``flow/check_floorplan.py``, which reads
+or M9, on run 024's final database. ``flow/check_floorplan.py``, which reads
 every router patch at its own rectangle, found no M7 metal in the reserved
 bands of that database either.
 
@@ -317,13 +321,13 @@ nets at these places relative to the block.
      - VSS
 
 Full load is the sustained search as ``signoff`` signs it off, 95.8 mW at TT
-in run 022 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
+in run 024 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
 the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 (see `Power`_).
 
 .. begin generated table: ir-drop (flow/integration_tables.py)
 
-.. list-table:: Static drop at full load, run 022 (commit dfd8ca7)
+.. list-table:: Static drop at full load, run 024 (commit 8e6dee7)
    :header-rows: 1
    :widths: 24 14 14 20 16 12
 
@@ -348,7 +352,7 @@ the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 
 .. end generated table: ir-drop
 
-In run 022 both feeds give their worst ``VDD`` drop at the macro
+In run 024 both feeds give their worst ``VDD`` drop at the macro
 ``u_spectrum_0/u_macro`` (10.52, 44.064 um) and their worst ``VSS`` drop at a
 clock buffer of ``u_code_0`` (105.786, 170.640 um).
 
@@ -372,7 +376,7 @@ pin.
 
 .. begin generated table: insertion-delay (flow/integration_tables.py)
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps), run 022 (commit dfd8ca7)
+.. list-table:: Insertion delay from the clock pin to the registers (ps), run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Clock
@@ -383,8 +387,8 @@ pin.
    * - ``clk``
      - 8,946
      - SS
-     - 440.9 / 504.7 / 621.4
-     - 317.0 / 620.2
+     - 440.9 / 504.6 / 621.4
+     - 317.1 / 620.2
    * - ``clk``
      - 8,946
      - TT
@@ -393,23 +397,23 @@ pin.
    * - ``clk``
      - 8,946
      - FF
-     - 223.0 / 257.7 / 338.8
-     - 209.2 / 388.0
+     - 223.0 / 257.6 / 338.8
+     - 209.2 / 387.9
    * - ``ring_clk``
      - 139
      - SS
-     - 488.0 / 495.8 / 524.1
-     - 448.8 / 569.7
+     - 487.4 / 495.2 / 523.6
+     - 448.4 / 569.1
    * - ``ring_clk``
      - 139
      - TT
      - not reported
-     - 335.5 / 398.2
+     - 335.1 / 397.8
    * - ``ring_clk``
      - 139
      - FF
-     - 254.6 / 258.9 / 273.9
-     - 269.3 / 306.8
+     - 254.3 / 258.6 / 273.5
+     - 268.9 / 306.4
 
 .. end generated table: insertion-delay
 
@@ -469,14 +473,13 @@ is typical only. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis. The assertion of ``rst_n`` is bounded to two core periods
 (the reason is in the specification, Clocks, resets and modes) and has no
 hold check. The port registers of ``clk`` must lie within 48.8 ps (5% of
-the period) of their mean. In run 022 one of the 181, ``u_peak/s1_carry[20]_reg``,
-lies outside, at 49.2 ps at SS, 51.0 ps at TT and 52.9 ps at FF.
+the period) of their mean. In run 027 all 181 do; the farthest,
+``u_peak/s1_carry[20]_reg``, lies 36.1 ps from the mean at SS, 42.1 ps at TT
+and 47.8 ps at FF. No clock pin sees more than 43.3 ps of slew at TT.
 
-In run 022 setup is met at every corner, with 17.2 ps of slack at SS. Hold is
-open in both modes, with the same worst paths in each. It misses by 20.3 ps
-at SS and by 12.2 ps at TT from ``scan_in[10]`` to ``u_peak/state[3]_reg/SI``,
-and by 11.5 ps at FF from ``u_fft/pk_data[17]_reg`` to
-``u_work_b_0/port_wdata[17]_reg/D``.
+In run 027 setup and hold are met at every corner in both modes: setup with
+10.1 ps of slack at SS, hold with 9.8 ps at SS, 10.8 ps at TT and 1.6 ps at
+FF.
 
 Resets
 ------
@@ -493,14 +496,14 @@ and the order to follow at power-up.
   configured, the block is enabled again within five ring periods (100 ns)
   of the release. The block times ``rst_n`` with the 488 ps budget of the port
   table. The recovery checks of the core reset are met at every corner of
-  run 022. The tightest, 659.9 ps at SS, is at the ring's status request,
+  run 024. The tightest, 659.7 ps at SS, is at the ring's status request,
   which the synchronized reset clears asynchronously.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
   synchronous to ``ring_clk`` within the 8 ns budget. The segment resets on
   the first edge at which it is low, drives ``ring_so`` low while it is low,
   and shifts on the first edge at which it is high again. It clears the
   ring's configuration request at once, and its removal check there is met
-  with 51.4 ps at FF in run 022. The core and a search in progress are not
+  with 51.8 ps at FF in run 024. The core and a search in progress are not
   disturbed.
 
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and drives the
@@ -522,7 +525,7 @@ every chain meet ``clk`` flip-flops.
 
 .. begin generated table: scan-chains (flow/integration_tables.py)
 
-.. list-table:: Scan chains, run 022 (commit dfd8ca7), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
+.. list-table:: Scan chains, run 024 (commit 8e6dee7), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
    :header-rows: 1
 
    * - Chains
@@ -545,7 +548,7 @@ every chain meet ``clk`` flip-flops.
 
 A full load or unload takes as many shift cycles as the longest chain has
 flip-flops, at 10 ns a cycle. ``make shift-sim`` flushed all 16 chains on the
-routed netlist of run 022, without delays.
+routed netlist of run 024, without delays.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -613,7 +616,7 @@ each run.
 
 .. include:: power_table.rst
 
-In run 022 the standard cells meet the requirements' ratios of 12% in idle
+In run 024 the standard cells meet the requirements' ratios of 12% in idle
 and 18% in live capture, as the row of the standard cells against the
 sustained search shows and ``make power-ratios`` checks. The idle and capture
 runs read almost the same standard-cell power, and the capture run's own
@@ -634,7 +637,7 @@ up most of the block's power as signed off.
    * - Macro
      - Liberty model, any access rate
      - Requirements, full access
-     - Requirements, scaled by access rate in the sustained search, run 022
+     - Requirements, scaled by access rate in the sustained search, run 024
    * - fakeram_256x128 (8 instances)
      - 2.88 mW
      - 4.0 mW
@@ -645,7 +648,7 @@ up most of the block's power as signed off.
      - 2.5 mW
      - 0.17 mW (6.8%)
 
-In run 022 no macro is accessed in the power window of the idle run, and in
+In run 024 no macro is accessed in the power window of the idle run, and in
 live capture only ``u_spectrum_0`` and ``u_spectrum_1`` are, in 0.05% of
 cycles.
 
@@ -685,7 +688,7 @@ written in the ``func`` mode only.
    * - ``nantong_acq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - Extracted from the final database with the kit's one set of
-       extraction rules, with the hierarchy divider ``/``. In run 022 the
+       extraction rules, with the hierarchy divider ``/``. In run 024 the
        three files differ only in the date line of their header.
    * - ``nantong_acq.v``
      - netlist
@@ -722,7 +725,7 @@ and you cannot apply them at the top.
 of them failing on bad inputs (``tests/test_check_abstract.sh`` and
 ``tests/test_check_views.sh``).
 
-The views that this section describes are those of run 022. ``make signoff``
+The views that this section describes are those of run 024. ``make signoff``
 wrote them through its prerequisite ``make views``, which checks the abstract
 as it writes it (``abstract_check.log`` in the build folder). ``make signoff``
 then ran ``make abstract-check`` and ``make views-check`` among its own
@@ -742,7 +745,7 @@ only the M9 straps as pins.
 
 .. begin generated table: abstract-obstructions (flow/integration_tables.py)
 
-.. list-table:: Obstructions of the abstract, run 022 (commit dfd8ca7)
+.. list-table:: Obstructions of the abstract, run 024 (commit 8e6dee7)
    :header-rows: 1
    :widths: 25 75
 
@@ -767,10 +770,10 @@ outer track of a band is legal against it. The header comments of the LEF
 list the 29 bands of `Routing over the block`_, one a line
 (``# M7 reserved band LOW HIGH``).
 
-``make abstract-check`` passes on this abstract and run 022's final database.
+``make abstract-check`` passes on this abstract and run 024's final database.
 The bands that the abstract states are those of the database's M7 tracks, no
 M7 obstruction reaches into a band, M1 to M6 are obstructed over the whole
-outline, and all 4,688 M7 shapes of the database (wires, vias, router
+outline, and all 4,700 M7 shapes of the database (wires, vias, router
 patches, straps and their vias) lie under the M7 obstruction. The supply pins
 have shapes on M8 and M9, and no signal pin lies on M8, M9 or in a band.
 
@@ -814,7 +817,7 @@ at 0.
 
 .. begin generated table: input-timing (flow/integration_tables.py)
 
-.. list-table:: Setup and hold of the inputs in the timing models (ps), run 022 (commit dfd8ca7)
+.. list-table:: Setup and hold of the inputs in the timing models (ps), run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Inputs
@@ -824,45 +827,45 @@ at 0.
      - FF setup / hold
    * - ``smp_data``
      - ``clk``
-     - -253.3 / 327.1
-     - -205.9 / 256.6
+     - -253.4 / 327.2
+     - -206.0 / 256.6
      - -176.7 / 218.1
    * - ``smp_valid``
      - ``clk``
-     - -205.8 / 312.1
+     - -205.9 / 312.2
      - -167.4 / 242.2
-     - -144.7 / 206.6
+     - -144.8 / 206.7
    * - ``code_data``
      - ``clk``
-     - -276.2 / 370.1
-     - -215.4 / 283.1
-     - -177.4 / 232.7
+     - -277.6 / 365.8
+     - -216.2 / 280.6
+     - -178.1 / 231.2
    * - ``code_valid``
      - ``clk``
-     - -218.2 / 336.8
-     - -172.5 / 256.1
-     - -144.1 / 213.2
+     - -219.7 / 338.1
+     - -173.4 / 256.9
+     - -144.8 / 213.8
    * - ``res_ready``
      - ``clk``
-     - -187.9 / 362.2
-     - -147.8 / 272.7
-     - -121.9 / 224.5
+     - -187.6 / 361.9
+     - -147.5 / 272.6
+     - -121.8 / 224.3
    * - ``scan_in``
      - ``clk``
-     - -99.1 / 409.0
-     - -109.5 / 298.8
-     - -115.1 / 237.4
+     - -86.2 / 387.8
+     - -100.9 / 284.8
+     - -110.1 / 228.1
    * - ``ring_rst_n``, ``ring_si``, ``ring_upd``
      - ``ring_clk``
-     - -12.2 / 349.9
-     - -13.8 / 257.2
-     - -8.4 / 205.5
+     - -11.7 / 349.4
+     - -13.4 / 256.9
+     - -8.1 / 205.2
 
 .. end generated table: input-timing
 
 .. begin generated table: output-timing (flow/integration_tables.py)
 
-.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 022 (commit dfd8ca7)
+.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Outputs
@@ -872,34 +875,34 @@ at 0.
      - FF
    * - ``smp_ready``
      - ``clk``
-     - 727.3
-     - 533.0
-     - 428.1
+     - 727.4
+     - 533.1
+     - 428.3
    * - ``code_ready``
      - ``clk``
-     - 737.5
-     - 542.1
-     - 430.7
+     - 738.8
+     - 543.1
+     - 431.5
    * - ``res_valid``
      - ``clk``
-     - 737.1
-     - 542.4
-     - 431.3
+     - 738.5
+     - 543.4
+     - 432.1
    * - ``res_data``
      - ``clk``
-     - 644.9
-     - 467.1
-     - 368.6
+     - 644.4
+     - 466.8
+     - 367.4
    * - ``scan_out``
      - ``clk``
-     - 776.1
-     - 565.8
-     - 446.0
+     - 776.6
+     - 566.2
+     - 446.4
    * - ``ring_so``
      - ``ring_clk``
-     - 699.9
-     - 515.1
-     - 408.0
+     - 700.2
+     - 515.4
+     - 408.3
 
 .. end generated table: output-timing
 
@@ -914,7 +917,7 @@ interpolation in the model's load tables and rounding.
 
 .. begin generated table: model-check (flow/integration_tables.py)
 
-.. list-table:: Timing models against flat timing, run 022 (commit dfd8ca7)
+.. list-table:: Timing models against flat timing, run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Corner
@@ -925,7 +928,7 @@ interpolation in the model's load tables and rounding.
      - Verdict
    * - SS
      - 314
-     - 0.01 ps
+     - 0.00 ps
      - 0.00 ps
      - 0.85 ps
      - PASS
@@ -937,7 +940,7 @@ interpolation in the model's load tables and rounding.
      - PASS
    * - FF
      - 314
-     - 0.01 ps
+     - 0.00 ps
      - 0.00 ps
      - 0.77 ps
      - PASS
@@ -960,7 +963,7 @@ paths flat, or add that margin.
 
 .. begin generated table: early-outputs (flow/integration_tables.py)
 
-.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 022 (commit dfd8ca7)
+.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Output
@@ -968,28 +971,28 @@ paths flat, or add that margin.
      - TT
      - FF
    * - ``smp_ready``
-     - 31.87
-     - 32.33
-     - 28.37
+     - 32.03
+     - 32.46
+     - 28.49
    * - ``code_ready``
-     - 46.23
-     - 33.12
-     - 28.42
+     - 47.35
+     - 34.05
+     - 29.12
    * - ``res_valid``
-     - 71.93
-     - 53.57
-     - 43.69
+     - 69.23
+     - 51.75
+     - 42.32
    * - ``res_data[54]``, the worst bit of ``res_data``
-     - 26.01
-     - 17.36
-     - 12.63
+     - 26.02
+     - 17.37
+     - 12.65
    * - ``scan_out[12]``, the worst bit of ``scan_out``
      - 27.07
      - 18.01
      - 12.75
    * - ``ring_so``
-     - 16.54
-     - 11.34
+     - 16.59
+     - 11.31
      - 7.95
 
 .. end generated table: early-outputs
@@ -998,7 +1001,7 @@ The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
 the recovery check at the reset synchronizer instead. Since the change to a
 bound of two core periods after run 015, flat timing allows two core periods
-less the block's own delay. In run 022 the model's arc allows an earlier
+less the block's own delay. In run 024 the model's arc allows an earlier
 arrival than flat timing at every corner, as the table shows, so timing with
 the model is pessimistic for ``rst_n``. The arc still allows a later arrival
 than the 488 ps budget of the port table, so keep ``rst_n`` within that
@@ -1006,21 +1009,21 @@ budget with a constraint of your own.
 
 .. begin generated table: reset-arrival (flow/integration_tables.py)
 
-.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 022 (commit dfd8ca7)
+.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 024 (commit 8e6dee7)
    :header-rows: 1
 
    * - Corner
      - Flat timing
      - Recovery arc of the model
    * - SS
-     - 1,897.36
-     - 1,408.68
+     - 1,897.82
+     - 1,409.24
    * - TT
-     - 1,909.40
-     - 1,300.71
+     - 1,909.87
+     - 1,301.18
    * - FF
-     - 1,915.28
-     - 1,236.29
+     - 1,915.74
+     - 1,236.74
 
 .. end generated table: reset-arrival
 
@@ -1034,14 +1037,14 @@ views only.
 Layout
 ~~~~~~
 
-The GDS of run 022 holds the top cell ``nantong_acq`` and 140 cells in all,
+The GDS of run 024 holds the top cell ``nantong_acq`` and 140 cells in all,
 the two macro cells included, with a database unit of 0.00025 um. The kit has
 no layout for its fakeram macros, so the GDS names their two cells where it
 places them but holds no structure for either. Merge the layout of your SRAMs
 under exactly these cell names, with its origin at the lower left corner of
 the outline of the kit's LEF (``FOREIGN ... 0 0``).
 
-.. list-table:: Macro cells without layout in the GDS, run 022
+.. list-table:: Macro cells without layout in the GDS, run 024
    :header-rows: 1
    :widths: 22 18 12 48
 

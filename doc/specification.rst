@@ -601,7 +601,7 @@ column from the final DEF of a build, and the release run will replace it.
      - Instances
      - Plan
      - Run 001, 4 lanes
-     - Run 022 (commit dfd8ca7), 2 lanes
+     - Run 024 (commit 8e6dee7), 2 lanes
    * - Transform engine
      - ``u_fft``
      - 22,000
@@ -636,12 +636,12 @@ column from the final DEF of a build, and the release run will replace it.
      - ``u_spectrum_*``, ``u_work_*``, ``u_code_0``, ``u_code_1``
      - 7,000
      - 4,908
-     - 8,975
+     - 9,016
    * - Top level
      - no unit prefix
      - none
      - 1,872
-     - 9,802
+     - 10,091
    * - Macros
      - ``u_*/u_macro``
      - 10
@@ -651,15 +651,16 @@ column from the final DEF of a build, and the release run will replace it.
      -
      - about 50,000
      - 80,942
-     - 85,382
+     - 85,712
 
 .. end generated table: placed-instances
 
-Synthesis at 2 lanes gives 71,808 cells in run 022, and most of the 13,564
-standard cells that the back end adds are the 8,937 hold buffers of the
-repairs after placement, after the clock tree and in the route stage. The
-top level of run 022 holds 4,017 of them, beside the clock-tree, port and
+Synthesis at 2 lanes gives 71,808 cells in runs 022 and 024. In run 022 most
+of the 13,564 standard cells that the back end added were the 8,937 hold
+buffers of the repairs after placement, after the clock tree and in the route
+stage, and its top level held 4,017 of them, beside the clock-tree, port and
 repair buffers, tie cells, scan lockup latches and the owner multiplexers.
+The targeted ECO of run 024 adds 330 hold buffers beside their endpoints.
 Run 001 gives the reasons for the excess of the transform engine, the lanes
 and the peak unit over the plan.
 

@@ -278,3 +278,43 @@ colours flat.
      - 1,081 (ECO route)
      - n/a
      - ``023_hold_eco_on_extraction.rst``
+   * - 024
+     - 8e6dee7
+     - ``make signoff`` on run 022's route with the new targeted ECO (``flow/eco_fix.tcl``): two clock leaves back on the clock stage's guides, two clock buffers to SLVT for one late port register, 330 hold buffers, the changed nets routed again with the tree's non-default rules off: SIGNOFF FAIL only because the clocks' two pending rows matched nothing (clock slew and port skew met); hold open at -1.5 ps (SS, 1 endpoint) and -1.2 ps (FF, 5); setup met
+     - +10.0
+     - 0
+     - -1.5 (SS)
+     - 0
+     - 0 (drc passes)
+     - 11,339
+     - ``024_targeted_eco.rst``
+   * - 025
+     - 14a6db4
+     - ``make signoff`` on run 024's build with wider hold targets (6 ps between registers, 15 ps from input ports): 673 hold buffers; the ECO's detailed route stopped once with DRT-1231 and then stalled at 73 violations (41 shorts at new buffers' pins), FLW-152, no sign-off verdict; the targets went back to run 024's
+     - +3.5 (stage)
+     - n/a
+     - n/a
+     - 0
+     - 73 (ECO route)
+     - n/a
+     - ``025_wider_hold_targets.rst``
+   * - 026
+     - 428b812
+     - ``make signoff`` on run 024's build with a second hold round of the targeted ECO (``flow/eco_fix_hold.tcl``: 80 buffers beside 72 endpoints, the changed nets routed again, 0 violations) and an empty ``signoff/pending``: SIGNOFF FAIL, 26 checks pass; slack fails on one endpoint at FF by 0.13 ps; own checks stopped
+     - +10.1
+     - 0
+     - -0.13 (FF)
+     - 0
+     - 0 (drc passes)
+     - 11,345
+     - ``026_second_hold_round.rst``
+   * - 027
+     - 85d6e3c
+     - ``make signoff`` on run 026's build with the targeted ECO's last round (``flow/eco_fix_swap.tcl``: one SLVT inverter on the last short hold path to LVT, no route) and an empty ``signoff/pending``: SIGNOFF PASS, 27 checks pass; setup +10.1 ps at SS, hold +1.6 ps at FF, +9.8 at SS, +10.8 at TT
+     - +10.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 (drc passes)
+     - 11,345
+     - ``027_hold_threshold_swap.rst``

@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placement by unit of run 022](doc/layout.png)
+![Placement by unit of run 027](doc/layout.png)
 
-The picture is run 022's final database (277.056 x 173.160 um): the standard
+The picture is run 027's final database (277.056 x 173.160 um): the standard
 cells coloured by unit, the ten fakeram macros by name, and the reserved M7
 bands hatched, without the power grid (`flow/unit_image.py`, `make
 unit-image`, reduced to 64 colours). The logic fills the north half, and the
@@ -20,42 +20,46 @@ wrappers between them.
 
 ## Targets and results
 
-The block is not signed off. The figures come from run 022: `make signoff
-NUM_THREADS=14 SIGNOFF_FLAGS=--record` from an empty build in a clone of
-commit af17de9, fast-forwarded during the route stage to commit dfd8ca7,
-whose changes (documents, the bench's `power_up` run and `make
-power-up-sim`) are inputs of no layout stage. The layout is therefore that of
-af17de9, and every `signoff` check and own check ran on dfd8ca7. On this
-commit the clock nets are fixed on the global routes before the one detailed
-route (`flow/clock_routes.tcl`), the route stage repairs hold there with a
-10 ps margin and slew with a 30% margin, and the ECO is off (`ECO ?= 0`).
-Its verdict was SIGNOFF FAIL: 24 checks pass, slack (hold) is open under its
-rows, clocks failed on clock slew (pending) and on port skew, a new miss of
-one register now in `signoff/pending`, and electrical failed only because its
-pending row matched nothing, so that row is removed
-(`runs/022_ring_request_clears.rst`). With this commit's rows, `signoff run
---only clocks,electrical,slack` on run 022's build reads electrical PASS and
-clocks and slack OPEN, so the misses left are hold, clock slew and the port
-skew of one register, each under its row.
+The block is signed off: `signoff` gave SIGNOFF PASS on run 027, `make
+signoff NUM_THREADS=14 SIGNOFF_FLAGS=--record` on commit 85d6e3c with an empty
+`signoff/pending` (`SIGNOFF PASS nantong_acq: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`). Its layout is run 022's (commit af17de9, from an
+empty build) up to the route, followed by three rounds of the targeted ECO on
+the routed block: the first (`flow/eco_fix.tcl`, run 024) puts two clock
+leaves back on the clock stage's routes, gives one late port register's clock
+path two SLVT buffers and adds 330 hold buffers; the second
+(`flow/eco_fix_hold.tcl`, run 026) adds 80 hold buffers where the first left
+endpoints under its target; the third (`flow/eco_fix_swap.tcl`, run 027)
+swaps one SLVT inverter to LVT (`runs/024_targeted_eco.rst`,
+`runs/026_second_hold_round.rst`, `runs/027_hold_threshold_swap.rst`). Run
+027 was made from run 026's build folder, and run 026 from run 024's, by their
+stamps; no run has made this layout from an empty build on one commit. The
+commits after 85d6e3c change documents and records, and empty
+`signoff/pending` as the run's clone had it.
 
-| Target | Requirement | Measured (run 022) | Source | State |
+Run 027's one-point-a-bump IR run and its per-workload power runs finished;
+its own checks had not when these figures were written, so the rows that rest
+on them give run 024's figures and say so. Run 024's database differs from run
+027's by the 80 buffers of the second hold round and the one swap.
+
+| Target | Requirement | Measured (run 027 unless a row names run 024) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +17.2 ps, met at every corner (no ECO) | `signoff` slack | met |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: -11.5 ps at FF (133 endpoints), -12.2 ps at TT (4), -20.3 ps at SS (4, `scan_in[10]` to `u_peak`); recovery and removal met, the ring's new asynchronous clears included | `signoff` slack | hold open (pending); recovery met |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: `u_peak/s1_carry[20]_reg` 49.2 ps at SS, 51.0 at TT, 52.9 at FF (1 of 181; met in run 020); clock slew 152.8 ps at TT on 13 of 9,085 pins (run 020: 90.7 ps on 5) | `signoff` clocks | open (pending) |
-| Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit (run 020: 9 pins, worst 0.336 ns); every port buffered | `signoff` electrical | met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +10.1 ps, met at every corner | `signoff` slack | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +9.8 ps at SS, +10.8 ps at TT, +1.6 ps at FF (run 022 without the targeted ECO: -20.3, -12.2 and -11.5 ps); recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: worst `u_peak/s1_carry[20]_reg`, 36.1 ps at SS, 42.1 at TT, 47.8 at FF (0 of 181 over; run 022: 52.9 ps at FF); clock slew 43.3 ps at worst at TT, 0 of 9,085 pins over (run 022: 152.8 ps on 13) | `signoff` clocks | met |
+| Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit; every port buffered | `signoff` electrical | met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 85,382 (85,372 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.6% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
-| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | run 024: 85,712 (85,702 cells and 10 macros; taps, fill and decap left out); run 027 adds 80 hold buffers | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2); 52.7% in run 024 | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; in run 024 `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 17.8% (15,197 of 85,372) | `make block-report` | met |
-| Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
+| SLVT share | at most 28% of cells | run 024: 17.7% (15,199 of 85,702) | `make block-report` | met |
+| Gated flip-flops | at least 92% | run 024: 96.6% (8,774 of 9,081) | `make block-report` | met |
 | Static IR drop | at most 2.4% | 1.07% VDD, 1.20% VSS fed under each pad; one point a bump 2.03% VDD, 1.96% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells: idle 3.504 mW, capture 3.500 mW, workload 29.752 mW (11.8% and 11.8%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
-| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met in function; shift hold open |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 022's final netlist, `scan_en` low | met on the final netlist |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells idle 3.503 mW, capture 3.500 mW, workload 29.811 mW (11.8% and 11.7%, `flow/power_ratios.py` on run 027's power runs); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
+| Scan | 16 chains, every ICG's SE on `scan_en` | run 024: 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 024's final netlist, `scan_en` low | met on the final netlist |
 | Power-up | no configuration taken before a ring write, whichever reset is released first | `+test=power_up` passes in the bench and in gatesim; `make power-up-sim` passes 18 of 18 runs from all ones and random starts | `signoff` bench and gatesim, `make power-up-sim` | met |
 | Bench | reports equal the model | 16 of 16 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) pass on the routed netlist | `signoff` | met |
@@ -66,7 +70,7 @@ The exit criterion, peak reports of the final netlist equal to the reference
 model on the sustained search, is `signoff`'s gatesim item: it runs every
 bench run, `+test=workload` among them, on the final netlist of
 `final.odb` (routed, scan stitched, `scan_en` held low), and passed 24 of 24
-in run 022.
+in run 027.
 
 ## Status
 
@@ -76,8 +80,10 @@ model; the power-up order of the two resets (the ring's two request
 flip-flops clear asynchronously, and `+test=power_up` with `make
 power-up-sim` checks it); mutants and coverage, both in CI; constraints by
 mode; the flow from synthesis to GDS and the views, from an empty build in
-run 022; routing, DRC, LVS, parasitics, signal slew and IR (with one point a
-bump too) clean; equivalence and the rtl check on the routed netlist of the
+run 022, with the targeted ECO after the route in runs 024, 026 and 027;
+sign-off of run 027 (SIGNOFF PASS: setup and hold in both modes at every
+corner, clock slew, port skew, routing, DRC, LVS, parasitics, signal slew and
+IR); equivalence and the rtl check on the routed netlist of the
 current RTL; the hand-off views with the abstract's open M7 bands and their
 checks; the project's own scripts, each seen to fail on its bad inputs.
 
@@ -88,30 +94,17 @@ asynchronous clears of the ring's two requests were routed in run 022. The
 outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7 track triples
 wide), is the frozen one.
 
-Open, each in `signoff/pending` with its figure (run 022, without the ECO):
-- Hold -11.5 ps at FF (133 endpoints, FFT to work-bank port registers among
-  them), -12.2 ps at TT and -20.3 ps at SS (`scan_in[10]` to
-  `u_peak/state[3]_reg/SI`). The route stage read +10.0 ps at FF on the
-  global routes after its repair with a 10 ps margin, and -11.2 ps on its
-  extraction, a gap of 21 ps (17 ps in run 020). Margins of 20 and 25 ps put
-  6,800 to 9,900 endpoints under repair, which did not finish in an hour
-  (run 021), and three ECO routes (runs 017 to 019) did not finish. A hold
-  ECO on the route stage's extraction alone (`ECO=1 ECO_STRUCTURE=0`, run
-  023) changed 909 nets, and its detailed route stopped with DRT-1231 on two
-  untouched `u_peak` registers and then stalled at 1,081 violations, most of
-  them clock nets against the M1 and M2 rails
-  (`runs/023_hold_eco_on_extraction.rst`).
-- Clock slew 152.8 ps at TT on 13 pins (run 020: 90.7 ps on 5), ten of them
-  on the leaf of `u_work_a_0`'s port write-data registers, which the clock
-  stage's global routes read at 38.6 ps or less.
-- Port skew: one port register, `u_peak/s1_carry[20]_reg`, 0.4 to 4.1 ps
-  outside the 48.8 ps window at SS, TT and FF (met in run 020).
-- The attempts on hold and clock slew since run 017 are in runs 018 to 023;
-  each miss stays listed with its figure of run 022, the only routed database
-  of the current RTL. The best figures were -11.5 ps at FF (run 022) and
-  -17.6 ps at SS (run 020) for hold, and 90.7 ps (run 020) for clock slew.
+Open:
+- No run has made the signed-off layout from an empty build folder on one
+  commit: run 027 took its stages from run 026's build, run 026 from run
+  024's, and run 024 from run 022's, each by its stamps. The release run is
+  `make signoff` from an empty build on the release commit.
+- Run 027's own checks had not finished when these figures were written; the
+  rows that rest on them give run 024's figures.
+- `signoff/pending` is empty. The hold margin at FF is 1.6 ps, and the
+  farthest port register lies 47.8 ps from the mean at FF against 48.8 ps.
 
-The figures in this file come from run 022 unless a row names another run.
+The figures in this file come from run 027 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -144,7 +137,7 @@ Known weaknesses, listed and not yet fixed:
   after a ring reset.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 85,382 instances routed (run 022) against the plan's
+- The block is 85,712 instances routed (run 024) against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
 - The clock tree is balanced on the placement estimate (91.4 ps of skew at
   SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
@@ -205,11 +198,27 @@ Known weaknesses, listed and not yet fixed:
   (`runs/images/015_layout.png`) shows them only as areas under the straps;
   the README shows the unit picture instead.
 - The integration guide's figures (pins, insertion delays, IR, timing models),
-  its power table and the specification's placed instances by unit come from
-  run 022 (`make integration-tables INTEGRATION_RUN="run 022 (commit
-  dfd8ca7)"`, `flow/integration_tables.py`); the release run is to replace
-  them.
-- The lock check was N/A in the clones of runs 017 to 022, which had no lock
+  and the specification's placed instances by unit come from run 024 (`make
+  integration-tables INTEGRATION_RUN="run 024 (commit 8e6dee7)"`,
+  `flow/integration_tables.py`), since that script reads the own checks' model
+  logs, which run 027 had not rewritten; the power table comes from run 027
+  (`make power-table`). The release run is to replace them.
+- The targeted ECO (`flow/eco_fix.tcl`, `flow/eco_fix_hold.tcl`,
+  `flow/eco_fix_swap.tcl`) decides in one multi-corner session,
+  which read u_peak's late register 14 ps earlier at FF than sign-off's
+  one-corner session (322.1 against 336.1 ps) while reading SS alike, and
+  setup on that register's paths 6.5 ps lower; its port target and setup
+  floor are set from those readings of run 022's database, and why the
+  corners differ was not traced. Its detailed route goes over the whole block
+  at about 8 minutes a pass with 14 threads and 37 GB, and in runs 024 and
+  025 it stopped once with DRT-1231 at `u_peak/s3_magnitude[3][16]_reg/SE`, a
+  register that it had not touched; the second attempt, with that register's
+  nets' wires removed (the scan enable among them), routed clean in run 024
+  and stalled at 73 violations with twice the buffers in run 025; the second
+  hold round of run 026 routed clean without it. The tree's
+  non-default rules are off for that route and put back after it, so the
+  wires that it routes again meet the kit's spacing only.
+- The lock check was N/A in the clones of runs 017 to 025, which had no lock
   beside them; CI runs it.
 
 ## Using the repository
@@ -225,14 +234,14 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 | `make power-up-sim` | Builds the bench with Verilator `--x-initial unique` and runs `+test=power_up` in both reset orders from all ones and from eight random starts (`POWER_UP_SEEDS`); fails on any failed run or missing tool (about 70 s) |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement with scan stitching, repair and detailed placement |
 | `make cts`, `make clock-routes`, `make route`, `make eco` | The clock tree with its clock report; the clock nets fixed on the global routes (`flow/clock_routes.tcl`: leaf splits and trunk repeaters at TT); routing with slew, setup and hold repaired on the global routes; and the two-phase timing ECO on the routed database (off unless `ECO=1`; `ECO_STRUCTURE=0` leaves out its structural phase, so that it repairs slew and hold alone on the route stage's extraction; it last ran in run 023, at commit fb6c20e) |
-| `make eco-fix` | The targeted ECO on the routed database (`flow/eco_fix.tcl`, on unless `ECO_FIX=0`): clock nets with a sink over 50 ps at TT get the clock stage's global routes back and are routed again, late port registers get SLVT buffers on their clock path while setup at SS stays met, and hold endpoints get buffers beside their pin; only the changed nets are routed again, with the tree's non-default rules off for that route |
+| `make eco-fix` | The targeted ECO on the routed database (`flow/eco_fix.tcl`, on unless `ECO_FIX=0`): clock nets with a sink over 50 ps at TT get the clock stage's global routes back and are routed again, late port registers get SLVT buffers on their clock path while setup at SS stays met, and hold endpoints get buffers beside their pin; only the changed nets are routed again, with the tree's non-default rules off for that route. A second hold round (`flow/eco_fix_hold.tcl`) does the same on the first round's routed database and extraction, and a last round (`flow/eco_fix_swap.tcl`) swaps SLVT cells to LVT on the hold paths still under 2 ps, with no route |
 | `make views` | The hand-off views from the final database in `build/nantong_acq/views/`: GDS, the abstract with the reserved M7 bands open, netlist, the SDC of each mode, and timing models and parasitics at SS, TT and FF. It fails when the abstract check fails |
 | `make abstract-check`, `make views-check` | The abstract against the reserved M7 bands and M7 metal of the final database, and each timing model against flat timing of the routed block at SS, TT and FF |
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database to the finish unchanged, as run 008 did |
-| `make power-table POWER_TABLE_RUN="run 022 (commit dfd8ca7)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
-| `make integration-tables INTEGRATION_RUN="run 022 (commit dfd8ca7)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database unchanged to the targeted ECO, and `ECO_FIX=0` passes that stage's input unchanged to the finish |
+| `make power-table POWER_TABLE_RUN="run 024 (commit 8e6dee7)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make integration-tables INTEGRATION_RUN="run 024 (commit 8e6dee7)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
 | `make unit-image` | Draws `runs/nantong_acq_units.png` from `final.def`: the standard cells coloured by unit, the macros by name and the reserved M7 bands, without the power grid. The finish stage draws it too |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, abstract and timing models, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
