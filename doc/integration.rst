@@ -13,22 +13,20 @@ document, and its function in the specification.
 Every figure here names the run that made it. Each table of figures names
 its run in its title, and ``make integration-tables`` writes these tables
 anew from a finished build folder (see `Updating the figures`_). A figure in a
-sentence comes from run 024 unless the sentence names another run. Run 024 is
-``make signoff`` on commit 8e6dee7 with the layout of run 022 (commit af17de9,
-from an empty build folder) up to the route, followed by the first round of
-the targeted ECO on the routed block and every later stage and check. Runs
-026 and 027 added a second hold round (80 buffers) and one threshold swap on
-that database, and run 027 is signed off: ``signoff`` gave SIGNOFF PASS on it
-(commit 85d6e3c). Its own checks had not finished when this guide was
-written, so the tables other than the power table, and the sentences without
-a run name, describe run 024's database; the power table and the timing
-figures of the Clocks section name run 027. The release run will replace these figures.
+sentence comes from run 027 unless the sentence names another run. Run 027 is
+``make signoff`` on commit 85d6e3c; its layout is that of run 022 (commit
+af17de9, from an empty build folder) up to the route, followed by the three
+rounds of the targeted ECO of runs 024, 026 and 027 on the routed block, and
+each of these runs took the earlier stages from the one before by their
+stamps. ``signoff`` gave SIGNOFF PASS on run 027 with no pending row: the
+block is signed off. The release run, ``make signoff`` from an empty build
+folder on the release commit, will replace these figures.
 
 Outline and orientation
 -----------------------
 
 The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1), and
-its core area is 272.592 x 168.480 um (run 024). Its origin is the lower left
+its core area is 272.592 x 168.480 um (run 027). Its origin is the lower left
 corner, and in its own orientation (R0) north is +y. Eight of the ten macros
 stand in a row along the south edge, and the two macros of the code store sit
 in the logic of the north band, under the code pins.
@@ -57,7 +55,7 @@ DEF give every pin exactly.
 
 .. begin generated table: signal-pins (flow/integration_tables.py)
 
-.. list-table:: Signal pins, run 024 (commit 8e6dee7)
+.. list-table:: Signal pins, run 027 (commit 85d6e3c)
    :header-rows: 1
    :widths: 22 8 8 8 30 24
 
@@ -195,12 +193,12 @@ output, and each port has a buffer and a register next to its pin. Keep your
 drivers and loads within those.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which
-are 1.9 um wide in run 024. On each layer the two nets alternate, and the
+are 1.9 um wide in run 027. On each layer the two nets alternate, and the
 table gives the number and centres of each net's straps.
 
 .. begin generated table: supply-pins (flow/integration_tables.py)
 
-.. list-table:: Supply pins, run 024 (commit 8e6dee7)
+.. list-table:: Supply pins, run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Pin
@@ -237,7 +235,7 @@ Routing over the block
 M7 is vertical, and its tracks are counted from the west edge in periods of
 150 (9.6 um). The first 50 tracks of every period are reserved for your
 front-end control and tracking buses, and the final partial period reserves
-its first third. In run 024 the block has 4,329 M7 tracks at a 0.064 um pitch
+its first third. In run 027 the block has 4,329 M7 tracks at a 0.064 um pitch
 from x = 0.016 um, and 1,443 of them (33.3%) are reserved, in the 29 bands of
 the table that cross the block from south to north. The block puts no metal
 of any kind in them: no wire, via, strap, pin or fill. Each band covers the
@@ -247,7 +245,7 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 
 .. begin generated table: m7-bands (flow/integration_tables.py)
 
-.. list-table:: Reserved M7 bands, run 024 (commit 8e6dee7)
+.. list-table:: Reserved M7 bands, run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Band
@@ -266,11 +264,11 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 .. end generated table: m7-bands
 
 The free 6.432 um between two bands hold the block's own M7 signal wires and,
-in run 024, one VDD and one VSS strap 0.544 um wide. Over the block, your
+in run 027, one VDD and one VSS strap 0.544 um wide. Over the block, your
 signal wiring uses the reserved M7 bands only.
 
 ``make m7-check`` found no metal on a reserved track, and no signal metal on M8
-or M9, on run 024's final database. ``flow/check_floorplan.py``, which reads
+or M9, on run 027's final database. ``flow/check_floorplan.py``, which reads
 every router patch at its own rectangle, found no M7 metal in the reserved
 bands of that database either.
 
@@ -321,13 +319,13 @@ nets at these places relative to the block.
      - VSS
 
 Full load is the sustained search as ``signoff`` signs it off, 95.8 mW at TT
-in run 024 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
+in run 027 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
 the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 (see `Power`_).
 
 .. begin generated table: ir-drop (flow/integration_tables.py)
 
-.. list-table:: Static drop at full load, run 024 (commit 8e6dee7)
+.. list-table:: Static drop at full load, run 027 (commit 85d6e3c)
    :header-rows: 1
    :widths: 24 14 14 20 16 12
 
@@ -352,7 +350,7 @@ the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 
 .. end generated table: ir-drop
 
-In run 024 both feeds give their worst ``VDD`` drop at the macro
+In run 027 both feeds give their worst ``VDD`` drop at the macro
 ``u_spectrum_0/u_macro`` (10.52, 44.064 um) and their worst ``VSS`` drop at a
 clock buffer of ``u_code_0`` (105.786, 170.640 um).
 
@@ -376,7 +374,7 @@ pin.
 
 .. begin generated table: insertion-delay (flow/integration_tables.py)
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps), run 024 (commit 8e6dee7)
+.. list-table:: Insertion delay from the clock pin to the registers (ps), run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Clock
@@ -387,33 +385,33 @@ pin.
    * - ``clk``
      - 8,946
      - SS
-     - 440.9 / 504.6 / 621.4
-     - 317.1 / 620.2
+     - 441.0 / 504.6 / 621.5
+     - 317.2 / 620.3
    * - ``clk``
      - 8,946
      - TT
      - not reported
-     - 247.6 / 469.6
+     - 247.7 / 469.7
    * - ``clk``
      - 8,946
      - FF
-     - 223.0 / 257.6 / 338.8
-     - 209.2 / 387.9
+     - 223.1 / 257.6 / 338.9
+     - 209.3 / 388.0
    * - ``ring_clk``
      - 139
      - SS
-     - 487.4 / 495.2 / 523.6
-     - 448.4 / 569.1
+     - 487.6 / 495.4 / 523.7
+     - 448.5 / 569.3
    * - ``ring_clk``
      - 139
      - TT
      - not reported
-     - 335.1 / 397.8
+     - 335.2 / 397.9
    * - ``ring_clk``
      - 139
      - FF
-     - 254.3 / 258.6 / 273.5
-     - 268.9 / 306.4
+     - 254.4 / 258.6 / 273.6
+     - 269.0 / 306.5
 
 .. end generated table: insertion-delay
 
@@ -496,14 +494,14 @@ and the order to follow at power-up.
   configured, the block is enabled again within five ring periods (100 ns)
   of the release. The block times ``rst_n`` with the 488 ps budget of the port
   table. The recovery checks of the core reset are met at every corner of
-  run 024. The tightest, 659.7 ps at SS, is at the ring's status request,
+  run 027. The tightest, 659.6 ps at SS, is at the ring's status request,
   which the synchronized reset clears asynchronously.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
   synchronous to ``ring_clk`` within the 8 ns budget. The segment resets on
   the first edge at which it is low, drives ``ring_so`` low while it is low,
   and shifts on the first edge at which it is high again. It clears the
   ring's configuration request at once, and its removal check there is met
-  with 51.8 ps at FF in run 024. The core and a search in progress are not
+  with 51.8 ps at FF in run 027. The core and a search in progress are not
   disturbed.
 
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and drives the
@@ -525,7 +523,7 @@ every chain meet ``clk`` flip-flops.
 
 .. begin generated table: scan-chains (flow/integration_tables.py)
 
-.. list-table:: Scan chains, run 024 (commit 8e6dee7), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
+.. list-table:: Scan chains, run 027 (commit 85d6e3c), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
    :header-rows: 1
 
    * - Chains
@@ -548,7 +546,7 @@ every chain meet ``clk`` flip-flops.
 
 A full load or unload takes as many shift cycles as the longest chain has
 flip-flops, at 10 ns a cycle. ``make shift-sim`` flushed all 16 chains on the
-routed netlist of run 024, without delays.
+routed netlist of run 027, without delays.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -616,7 +614,7 @@ each run.
 
 .. include:: power_table.rst
 
-In run 024 the standard cells meet the requirements' ratios of 12% in idle
+In run 027 the standard cells meet the requirements' ratios of 12% in idle
 and 18% in live capture, as the row of the standard cells against the
 sustained search shows and ``make power-ratios`` checks. The idle and capture
 runs read almost the same standard-cell power, and the capture run's own
@@ -637,7 +635,7 @@ up most of the block's power as signed off.
    * - Macro
      - Liberty model, any access rate
      - Requirements, full access
-     - Requirements, scaled by access rate in the sustained search, run 024
+     - Requirements, scaled by access rate in the sustained search, run 027
    * - fakeram_256x128 (8 instances)
      - 2.88 mW
      - 4.0 mW
@@ -648,7 +646,7 @@ up most of the block's power as signed off.
      - 2.5 mW
      - 0.17 mW (6.8%)
 
-In run 024 no macro is accessed in the power window of the idle run, and in
+In run 027 no macro is accessed in the power window of the idle run, and in
 live capture only ``u_spectrum_0`` and ``u_spectrum_1`` are, in 0.05% of
 cycles.
 
@@ -688,7 +686,7 @@ written in the ``func`` mode only.
    * - ``nantong_acq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - Extracted from the final database with the kit's one set of
-       extraction rules, with the hierarchy divider ``/``. In run 024 the
+       extraction rules, with the hierarchy divider ``/``. In run 027 the
        three files differ only in the date line of their header.
    * - ``nantong_acq.v``
      - netlist
@@ -725,7 +723,7 @@ and you cannot apply them at the top.
 of them failing on bad inputs (``tests/test_check_abstract.sh`` and
 ``tests/test_check_views.sh``).
 
-The views that this section describes are those of run 024. ``make signoff``
+The views that this section describes are those of run 027. ``make signoff``
 wrote them through its prerequisite ``make views``, which checks the abstract
 as it writes it (``abstract_check.log`` in the build folder). ``make signoff``
 then ran ``make abstract-check`` and ``make views-check`` among its own
@@ -745,7 +743,7 @@ only the M9 straps as pins.
 
 .. begin generated table: abstract-obstructions (flow/integration_tables.py)
 
-.. list-table:: Obstructions of the abstract, run 024 (commit 8e6dee7)
+.. list-table:: Obstructions of the abstract, run 027 (commit 85d6e3c)
    :header-rows: 1
    :widths: 25 75
 
@@ -770,10 +768,10 @@ outer track of a band is legal against it. The header comments of the LEF
 list the 29 bands of `Routing over the block`_, one a line
 (``# M7 reserved band LOW HIGH``).
 
-``make abstract-check`` passes on this abstract and run 024's final database.
+``make abstract-check`` passes on this abstract and run 027's final database.
 The bands that the abstract states are those of the database's M7 tracks, no
 M7 obstruction reaches into a band, M1 to M6 are obstructed over the whole
-outline, and all 4,700 M7 shapes of the database (wires, vias, router
+outline, and all 4,715 M7 shapes of the database (wires, vias, router
 patches, straps and their vias) lie under the M7 obstruction. The supply pins
 have shapes on M8 and M9, and no signal pin lies on M8, M9 or in a band.
 
@@ -817,7 +815,7 @@ at 0.
 
 .. begin generated table: input-timing (flow/integration_tables.py)
 
-.. list-table:: Setup and hold of the inputs in the timing models (ps), run 024 (commit 8e6dee7)
+.. list-table:: Setup and hold of the inputs in the timing models (ps), run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Inputs
@@ -827,45 +825,45 @@ at 0.
      - FF setup / hold
    * - ``smp_data``
      - ``clk``
-     - -253.4 / 327.2
-     - -206.0 / 256.6
-     - -176.7 / 218.1
+     - -253.4 / 323.8
+     - -206.0 / 253.0
+     - -176.7 / 216.0
    * - ``smp_valid``
      - ``clk``
      - -205.9 / 312.2
-     - -167.4 / 242.2
+     - -167.5 / 242.2
      - -144.8 / 206.7
    * - ``code_data``
      - ``clk``
-     - -277.6 / 365.8
-     - -216.2 / 280.6
-     - -178.1 / 231.2
+     - -278.6 / 354.2
+     - -216.9 / 266.5
+     - -178.6 / 221.2
    * - ``code_valid``
      - ``clk``
-     - -219.7 / 338.1
-     - -173.4 / 256.9
-     - -144.8 / 213.8
+     - -221.1 / 339.5
+     - -174.3 / 257.8
+     - -145.5 / 214.5
    * - ``res_ready``
      - ``clk``
-     - -187.6 / 361.9
-     - -147.5 / 272.6
-     - -121.8 / 224.3
+     - -187.9 / 335.8
+     - -147.8 / 255.9
+     - -121.9 / 212.7
    * - ``scan_in``
      - ``clk``
-     - -86.2 / 387.8
-     - -100.9 / 284.8
-     - -110.1 / 228.1
+     - -86.3 / 376.1
+     - -101.0 / 273.6
+     - -110.2 / 221.9
    * - ``ring_rst_n``, ``ring_si``, ``ring_upd``
      - ``ring_clk``
-     - -11.7 / 349.4
-     - -13.4 / 256.9
+     - -11.8 / 349.5
+     - -13.5 / 256.9
      - -8.1 / 205.2
 
 .. end generated table: input-timing
 
 .. begin generated table: output-timing (flow/integration_tables.py)
 
-.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 024 (commit 8e6dee7)
+.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Outputs
@@ -875,34 +873,34 @@ at 0.
      - FF
    * - ``smp_ready``
      - ``clk``
-     - 727.4
+     - 727.5
      - 533.1
      - 428.3
    * - ``code_ready``
      - ``clk``
-     - 738.8
-     - 543.1
-     - 431.5
+     - 736.9
+     - 541.6
+     - 430.3
    * - ``res_valid``
      - ``clk``
-     - 738.5
-     - 543.4
-     - 432.1
+     - 736.6
+     - 541.9
+     - 430.9
    * - ``res_data``
      - ``clk``
-     - 644.4
-     - 466.8
-     - 367.4
+     - 645.8
+     - 467.8
+     - 367.9
    * - ``scan_out``
      - ``clk``
-     - 776.6
-     - 566.2
+     - 777.0
+     - 566.4
      - 446.4
    * - ``ring_so``
      - ``ring_clk``
-     - 700.2
-     - 515.4
-     - 408.3
+     - 700.6
+     - 515.7
+     - 408.6
 
 .. end generated table: output-timing
 
@@ -917,7 +915,7 @@ interpolation in the model's load tables and rounding.
 
 .. begin generated table: model-check (flow/integration_tables.py)
 
-.. list-table:: Timing models against flat timing, run 024 (commit 8e6dee7)
+.. list-table:: Timing models against flat timing, run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Corner
@@ -963,7 +961,7 @@ paths flat, or add that margin.
 
 .. begin generated table: early-outputs (flow/integration_tables.py)
 
-.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 024 (commit 8e6dee7)
+.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Output
@@ -971,28 +969,28 @@ paths flat, or add that margin.
      - TT
      - FF
    * - ``smp_ready``
-     - 32.03
-     - 32.46
-     - 28.49
+     - 33.79
+     - 33.86
+     - 29.59
    * - ``code_ready``
-     - 47.35
-     - 34.05
-     - 29.12
+     - 44.10
+     - 31.70
+     - 27.31
    * - ``res_valid``
-     - 69.23
-     - 51.75
-     - 42.32
+     - 67.24
+     - 50.21
+     - 41.12
    * - ``res_data[54]``, the worst bit of ``res_data``
      - 26.02
      - 17.37
-     - 12.65
+     - 12.63
    * - ``scan_out[12]``, the worst bit of ``scan_out``
      - 27.07
-     - 18.01
+     - 18.03
      - 12.75
    * - ``ring_so``
      - 16.59
-     - 11.31
+     - 11.34
      - 7.95
 
 .. end generated table: early-outputs
@@ -1001,7 +999,7 @@ The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
 the recovery check at the reset synchronizer instead. Since the change to a
 bound of two core periods after run 015, flat timing allows two core periods
-less the block's own delay. In run 024 the model's arc allows an earlier
+less the block's own delay. In run 027 the model's arc allows an earlier
 arrival than flat timing at every corner, as the table shows, so timing with
 the model is pessimistic for ``rst_n``. The arc still allows a later arrival
 than the 488 ps budget of the port table, so keep ``rst_n`` within that
@@ -1009,21 +1007,21 @@ budget with a constraint of your own.
 
 .. begin generated table: reset-arrival (flow/integration_tables.py)
 
-.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 024 (commit 8e6dee7)
+.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 027 (commit 85d6e3c)
    :header-rows: 1
 
    * - Corner
      - Flat timing
      - Recovery arc of the model
    * - SS
-     - 1,897.82
-     - 1,409.24
+     - 1,897.86
+     - 1,407.55
    * - TT
-     - 1,909.87
-     - 1,301.18
+     - 1,909.91
+     - 1,299.84
    * - FF
-     - 1,915.74
-     - 1,236.74
+     - 1,915.78
+     - 1,235.69
 
 .. end generated table: reset-arrival
 
@@ -1037,14 +1035,14 @@ views only.
 Layout
 ~~~~~~
 
-The GDS of run 024 holds the top cell ``nantong_acq`` and 140 cells in all,
+The GDS of run 027 holds the top cell ``nantong_acq`` and 140 cells in all,
 the two macro cells included, with a database unit of 0.00025 um. The kit has
 no layout for its fakeram macros, so the GDS names their two cells where it
 places them but holds no structure for either. Merge the layout of your SRAMs
 under exactly these cell names, with its origin at the lower left corner of
 the outline of the kit's LEF (``FOREIGN ... 0 0``).
 
-.. list-table:: Macro cells without layout in the GDS, run 024
+.. list-table:: Macro cells without layout in the GDS, run 027
    :header-rows: 1
    :widths: 22 18 12 48
 

@@ -601,7 +601,7 @@ column from the final DEF of a build, and the release run will replace it.
      - Instances
      - Plan
      - Run 001, 4 lanes
-     - Run 024 (commit 8e6dee7), 2 lanes
+     - Run 027 (commit 85d6e3c), 2 lanes
    * - Transform engine
      - ``u_fft``
      - 22,000
@@ -636,12 +636,12 @@ column from the final DEF of a build, and the release run will replace it.
      - ``u_spectrum_*``, ``u_work_*``, ``u_code_0``, ``u_code_1``
      - 7,000
      - 4,908
-     - 9,016
+     - 9,017
    * - Top level
      - no unit prefix
      - none
      - 1,872
-     - 10,091
+     - 10,170
    * - Macros
      - ``u_*/u_macro``
      - 10
@@ -651,16 +651,17 @@ column from the final DEF of a build, and the release run will replace it.
      -
      - about 50,000
      - 80,942
-     - 85,712
+     - 85,792
 
 .. end generated table: placed-instances
 
-Synthesis at 2 lanes gives 71,808 cells in runs 022 and 024. In run 022 most
+Synthesis at 2 lanes gives 71,808 cells in runs 022 and 027. In run 022 most
 of the 13,564 standard cells that the back end added were the 8,937 hold
 buffers of the repairs after placement, after the clock tree and in the route
 stage, and its top level held 4,017 of them, beside the clock-tree, port and
 repair buffers, tie cells, scan lockup latches and the owner multiplexers.
-The targeted ECO of run 024 adds 330 hold buffers beside their endpoints.
+The targeted ECO of runs 024 and 026 adds 410 hold buffers beside their
+endpoints (330 and 80), which run 027 keeps.
 Run 001 gives the reasons for the excess of the transform engine, the lanes
 and the peak unit over the plan.
 

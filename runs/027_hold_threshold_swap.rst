@@ -53,6 +53,15 @@ The verdict
           3.503 and 3.500 mW (flow/power_ratios.py: 11.8% and 11.7%, pass)
 
 The lock check is not applicable in the clone, which has no lock beside it;
-CI runs it. The own checks were still running when this record was written.
+CI runs it.
+
+The own checks (``make own-checks``, part of ``make signoff``): utilization
+52.7%, SLVT 17.7% (15,198 of 85,782 cells), gated flip-flops 96.6%, 85,792
+placed instances without taps, fill and decap, no metal on reserved M7 tracks
+or signal metal on M8 and M9, 4,715 of 4,715 M7 shapes under the abstract's
+obstruction, timing models within 2.0 ps of flat timing at SS, TT and FF,
+power ratios 11.8% and 11.7%, 16 chains flushed, the four-state run passes.
+The guide's tables, its power table and the specification's placed instances
+were written from this run's build.
 
 .. image:: images/027_units.png

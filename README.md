@@ -37,12 +37,7 @@ stamps; no run has made this layout from an empty build on one commit. The
 commits after 85d6e3c change documents and records, and empty
 `signoff/pending` as the run's clone had it.
 
-Run 027's one-point-a-bump IR run and its per-workload power runs finished;
-its own checks had not when these figures were written, so the rows that rest
-on them give run 024's figures and say so. Run 024's database differs from run
-027's by the 80 buffers of the second hold round and the one swap.
-
-| Target | Requirement | Measured (run 027 unless a row names run 024) | Source | State |
+| Target | Requirement | Measured (run 027) | Source | State |
 |---|---|---|---|---|
 | Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +10.1 ps, met at every corner | `signoff` slack | met |
 | Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +9.8 ps at SS, +10.8 ps at TT, +1.6 ps at FF (run 022 without the targeted ECO: -20.3, -12.2 and -11.5 ps); recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
@@ -50,16 +45,16 @@ on them give run 024's figures and say so. Run 024's database differs from run
 | Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit; every port buffered | `signoff` electrical | met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | run 024: 85,712 (85,702 cells and 10 macros; taps, fill and decap left out); run 027 adds 80 hold buffers | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2); 52.7% in run 024 | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
-| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; in run 024 `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | 85,792 (85,782 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.7% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | run 024: 17.7% (15,199 of 85,702) | `make block-report` | met |
-| Gated flip-flops | at least 92% | run 024: 96.6% (8,774 of 9,081) | `make block-report` | met |
+| SLVT share | at most 28% of cells | 17.7% (15,198 of 85,782) | `make block-report` | met |
+| Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
 | Static IR drop | at most 2.4% | 1.07% VDD, 1.20% VSS fed under each pad; one point a bump 2.03% VDD, 1.96% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells idle 3.503 mW, capture 3.500 mW, workload 29.811 mW (11.8% and 11.7%, `flow/power_ratios.py` on run 027's power runs); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
-| Scan | 16 chains, every ICG's SE on `scan_en` | run 024: 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 024's final netlist, `scan_en` low | met on the final netlist |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells idle 3.503 mW, capture 3.500 mW, workload 29.811 mW (11.8% and 11.7%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
+| Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 027's final netlist, `scan_en` low | met on the final netlist |
 | Power-up | no configuration taken before a ring write, whichever reset is released first | `+test=power_up` passes in the bench and in gatesim; `make power-up-sim` passes 18 of 18 runs from all ones and random starts | `signoff` bench and gatesim, `make power-up-sim` | met |
 | Bench | reports equal the model | 16 of 16 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) pass on the routed netlist | `signoff` | met |
@@ -99,8 +94,6 @@ Open:
   commit: run 027 took its stages from run 026's build, run 026 from run
   024's, and run 024 from run 022's, each by its stamps. The release run is
   `make signoff` from an empty build on the release commit.
-- Run 027's own checks had not finished when these figures were written; the
-  rows that rest on them give run 024's figures.
 - `signoff/pending` is empty. The hold margin at FF is 1.6 ps, and the
   farthest port register lies 47.8 ps from the mean at FF against 48.8 ps.
 
@@ -137,7 +130,7 @@ Known weaknesses, listed and not yet fixed:
   after a ring reset.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 85,712 instances routed (run 024) against the plan's
+- The block is 85,792 instances routed (run 027) against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
 - The clock tree is balanced on the placement estimate (91.4 ps of skew at
   SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
@@ -198,11 +191,10 @@ Known weaknesses, listed and not yet fixed:
   (`runs/images/015_layout.png`) shows them only as areas under the straps;
   the README shows the unit picture instead.
 - The integration guide's figures (pins, insertion delays, IR, timing models),
-  and the specification's placed instances by unit come from run 024 (`make
-  integration-tables INTEGRATION_RUN="run 024 (commit 8e6dee7)"`,
-  `flow/integration_tables.py`), since that script reads the own checks' model
-  logs, which run 027 had not rewritten; the power table comes from run 027
-  (`make power-table`). The release run is to replace them.
+  its power table and the specification's placed instances by unit come from
+  run 027 (`flow/integration_tables.py` and `make power-table` on run 027's
+  build with `INTEGRATION_RUN="run 027 (commit 85d6e3c)"`). The release run is
+  to replace them.
 - The targeted ECO (`flow/eco_fix.tcl`, `flow/eco_fix_hold.tcl`,
   `flow/eco_fix_swap.tcl`) decides in one multi-corner session,
   which read u_peak's late register 14 ps earlier at FF than sign-off's
@@ -240,8 +232,8 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database unchanged to the targeted ECO, and `ECO_FIX=0` passes that stage's input unchanged to the finish |
-| `make power-table POWER_TABLE_RUN="run 024 (commit 8e6dee7)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
-| `make integration-tables INTEGRATION_RUN="run 024 (commit 8e6dee7)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
+| `make power-table POWER_TABLE_RUN="run 027 (commit 85d6e3c)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make integration-tables INTEGRATION_RUN="run 027 (commit 85d6e3c)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
 | `make unit-image` | Draws `runs/nantong_acq_units.png` from `final.def`: the standard cells coloured by unit, the macros by name and the reserved M7 bands, without the power grid. The finish stage draws it too |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, abstract and timing models, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
