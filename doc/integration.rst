@@ -13,14 +13,17 @@ document, and its function in the specification.
 Every figure here names the run that made it. Each table of figures names
 its run in its title, and ``make integration-tables`` writes these tables
 anew from a finished build folder (see `Updating the figures`_). A figure in a
-sentence comes from run 027 unless the sentence names another run. Run 027 is
-``make signoff`` on commit 85d6e3c; its layout is that of run 022 (commit
-af17de9, from an empty build folder) up to the route, followed by the three
-rounds of the targeted ECO of runs 024, 026 and 027 on the routed block, and
-each of these runs took the earlier stages from the one before by their
-stamps. ``signoff`` gave SIGNOFF PASS on run 027 with no pending row: the
-block is signed off. The release run, ``make signoff`` from an empty build
-folder on the release commit, will replace these figures.
+sentence comes from run 027 unless the sentence names another run.
+
+The block is not signed off. It is signed off when one ``make signoff`` from
+an empty build folder on one commit gives SIGNOFF PASS and the project's own
+checks pass, and no run has done that yet. Run 027 is the best so far:
+``signoff`` gave SIGNOFF PASS on it with no pending row, but its database was
+built in four runs on four commits. Its stages up to the route are those of
+run 022 (commit af17de9, from an empty build folder), and the three rounds of
+the targeted ECO on the routed block were made in runs 024, 026 and 027
+(commits 8e6dee7, 428b812 and 85d6e3c), each run taking the earlier stages
+from the build folder of the one before by their stamps.
 
 Outline and orientation
 -----------------------

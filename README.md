@@ -20,28 +20,25 @@ wrappers between them.
 
 ## Targets and results
 
-The block is signed off: `signoff` gave SIGNOFF PASS on run 027, `make
-signoff NUM_THREADS=14 SIGNOFF_FLAGS=--record` on commit 85d6e3c with an empty
-`signoff/pending` (`SIGNOFF PASS nantong_acq: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record`). Its layout is run 022's (commit af17de9, from an
-empty build) up to the route, followed by three rounds of the targeted ECO on
-the routed block: the first (`flow/eco_fix.tcl`, run 024) puts two clock
-leaves back on the clock stage's routes, gives one late port register's clock
-path two SLVT buffers and adds 330 hold buffers; the second
-(`flow/eco_fix_hold.tcl`, run 026) adds 80 hold buffers where the first left
-endpoints under its target; the third (`flow/eco_fix_swap.tcl`, run 027)
-swaps one SLVT inverter to LVT (`runs/024_targeted_eco.rst`,
-`runs/026_second_hold_round.rst`, `runs/027_hold_threshold_swap.rst`). Run
-027 was made from run 026's build folder, and run 026 from run 024's, by their
-stamps; no run has made this layout from an empty build on one commit. The
-commits after 85d6e3c change documents and records, and empty
-`signoff/pending` as the run's clone had it.
+The block is not signed off. The requirements sign it off when one `make
+signoff` from an empty build folder on one commit, every stage and ECO
+included, gives SIGNOFF PASS and the project's own checks pass; no run has
+done that yet. The best result so far is run 027: `signoff` gave SIGNOFF PASS
+(`SIGNOFF PASS nantong_acq: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`) and the own checks passed, with an empty
+`signoff/pending`, but its database was built in four runs on four commits.
+Its stages up to the route are those of run 022 (commit af17de9, from an
+empty build folder); the three rounds of the targeted ECO on the routed block
+were made in run 024 (commit 8e6dee7, `flow/eco_fix.tcl`), run 026 (commit
+428b812, `flow/eco_fix_hold.tcl`) and run 027 (commit 85d6e3c,
+`flow/eco_fix_swap.tcl`), each run taking the earlier stages from the build
+folder of the one before by their stamps. The table gives run 027's figures.
 
-| Target | Requirement | Measured (run 027) | Source | State |
+| Target | Requirement | Measured (run 027, best so far) | Source | State |
 |---|---|---|---|---|
 | Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +10.1 ps, met at every corner | `signoff` slack | met |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +9.8 ps at SS, +10.8 ps at TT, +1.6 ps at FF (run 022 without the targeted ECO: -20.3, -12.2 and -11.5 ps); recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: worst `u_peak/s1_carry[20]_reg`, 36.1 ps at SS, 42.1 at TT, 47.8 at FF (0 of 181 over; run 022: 52.9 ps at FF); clock slew 43.3 ps at worst at TT, 0 of 9,085 pins over (run 022: 152.8 ps on 13) | `signoff` clocks | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +9.8 ps at SS, +10.8 ps at TT, +1.6 ps at FF; recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: worst `u_peak/s1_carry[20]_reg`, 36.1 ps at SS, 42.1 at TT, 47.8 at FF (0 of 181 over); clock slew 43.3 ps at worst at TT, 0 of 9,085 pins over | `signoff` clocks | met |
 | Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit; every port buffered | `signoff` electrical | met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
@@ -74,28 +71,22 @@ and its cases; the RTL at 2 lanes, whose testbench runs all pass against the
 model; the power-up order of the two resets (the ring's two request
 flip-flops clear asynchronously, and `+test=power_up` with `make
 power-up-sim` checks it); mutants and coverage, both in CI; constraints by
-mode; the flow from synthesis to GDS and the views, from an empty build in
-run 022, with the targeted ECO after the route in runs 024, 026 and 027;
-sign-off of run 027 (SIGNOFF PASS: setup and hold in both modes at every
-corner, clock slew, port skew, routing, DRC, LVS, parasitics, signal slew and
-IR); equivalence and the rtl check on the routed netlist of the
+mode; the flow from synthesis to GDS and the views, with the targeted ECO
+after the route; equivalence and the rtl check on the routed netlist of the
 current RTL; the hand-off views with the abstract's open M7 bands and their
 checks; the project's own scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067. The changes since then,
-RC-1 to RC-3 in the design review, rest on run 013's reports and were routed
-in run 015; RC-4 rests on run 015's and was routed in run 017; the
-asynchronous clears of the ring's two requests were routed in run 022. The
-outline in use, 277.056 x 173.160 um (47,975 um2, 1,443 M7 track triples
-wide), is the frozen one.
+RC-1 to RC-4 in the design review and the asynchronous clears of the ring's
+two requests, are in the layout of run 027. The outline in use, 277.056 x
+173.160 um (47,975 um2, 1,443 M7 track triples wide), is the frozen one.
 
 Open:
-- No run has made the signed-off layout from an empty build folder on one
-  commit: run 027 took its stages from run 026's build, run 026 from run
-  024's, and run 024 from run 022's, each by its stamps. The release run is
-  `make signoff` from an empty build on the release commit.
-- `signoff/pending` is empty. The hold margin at FF is 1.6 ps, and the
-  farthest port register lies 47.8 ps from the mean at FF against 48.8 ps.
+- Sign-off. No `make signoff` from an empty build folder on one commit has
+  given SIGNOFF PASS; run 027's pass is on a database built in four runs (see
+  above). `signoff/pending` is empty, as it was in run 027.
+- Thin margins in run 027: hold at FF is +1.6 ps, and the farthest port
+  register lies 47.8 ps from the mean at FF against 48.8 ps.
 
 The figures in this file come from run 027 unless a row names another run.
 
@@ -130,88 +121,83 @@ Known weaknesses, listed and not yet fixed:
   after a ring reset.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block is 85,792 instances routed (run 027) against the plan's
+- The block has 85,792 placed instances in run 027 against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
-- The clock tree is balanced on the placement estimate (91.4 ps of skew at
-  SS there in run 017), but routed it has 146.6 ps. Trunk nets that run along
+- The clock tree is balanced on the placement estimate, and routed the
+  arrivals of `clk` at its 8,946 sinks spread over 180.5 ps at SS (441.0 to
+  621.5 ps) in run 027 (`final_clock_report.txt`). Trunk nets that run along
   the macro row, where the macros obstruct M1 to M4 and M6 is the only
-  horizontal clock layer above them, are routed with detours. On the global
-  routes a capacity cut of 10% on M4 to M7, instead of 25%, took setup from
-  -52.1 to -27.7 ps and hold from -48.3 to -19.5 ps before repair; it has not
-  been through a detailed route (`runs/017_hold_on_global_routes.rst`).
-- Four mutants survive in run 017 (6, 22, 27 and 100), three in run 015 (6, 22 and 100), and four in run 013, and reasoning and a simulation of the
-  port outputs show that none can change them. Mutant 6 (a gather register's
-  hold path inverted) flips the register on every idle edge, but every read
-  comes an even number of edges after a load. Mutant 24 keeps the peak unit's
-  clock gate open between satellites, where it is idle, so it costs power
-  only. Mutant 99 loads `pk_hypothesis` a cycle later, long before its first
-  use. Mutant 105 lets `lane_phase` follow the hypothesis register before the
-  first start, when the lanes ignore it. On the RTL after RC-1 to RC-3 the
-  draw holds no mutant on `lane_phase`, and the other three survive as
-  mutants 6, 22 and 100. With the peak unit's input stage (RC-4) a fourth
-  survives, mutant 27, which drops `s2_valid` from the peak unit's
-  `pipeline_busy`. The engine sends a pass's peak words on every cycle from
-  the first to the last, so whenever the last word is in stage 2 the word
-  before it is in stage 3 and keeps the drain waiting; only a lone word in
-  stage 2 would show the mutant, and no block-level input makes one. This
-  rests on reading `acq_fft_control` (its read counter runs without a gap to
-  the pass's last word); no unit-level test of the peak unit exists to kill it.
+  horizontal clock layer above them, are routed with detours. A capacity cut
+  of 10% on M4 to M7 on the global routes, instead of 25%, improved setup and
+  hold before repair there (`runs/017_hold_on_global_routes.rst`) and has
+  not been through a detailed route.
+- Four mutants survive `signoff`'s mutants check (6, 22, 27 and 100), and
+  reasoning and a simulation of the port outputs show that none can change
+  them. Mutant 6 (a gather register's hold path inverted) flips the register
+  on every idle edge, but every read comes an even number of edges after a
+  load. Mutant 22 (`u_sequencer.state[2]` stuck at 0 in the
+  logic of `peak_active_next`) keeps the peak unit's clock gate open between
+  satellites, where it is idle, so it costs power only. Mutant 100
+  (`cmd_valid` inverted as the condition that loads `pk_hypothesis`) changes
+  when that register loads, long before its first use. Mutant 27 drops `s2_valid` from
+  the peak unit's `pipeline_busy`: the engine sends a pass's peak words on
+  every cycle from the first to the last, so whenever the last word is in
+  stage 2 the word before it is in stage 3 and keeps the drain waiting; only
+  a lone word in stage 2 would show the mutant, and no block-level input
+  makes one. This rests on reading `acq_fft_control` (its read counter runs
+  without a gap to the pass's last word); no unit-level test of the peak unit
+  exists to kill it.
 - The four-state run uses the final netlist, where the twiddle constants are
   gates. There `scan_out` follows the chain tails, which have no reset, and
   the interface calls it undefined in function, so the run prints it without
   judging it.
-- The ECO now keeps the wires of the nets that it did not change, but its
-  detailed route still went over the whole block at the pace of a full route
-  in runs 015 to 017 and 023, and its last round can only swap thresholds. Run 016 shows
-  why: its hold repair changed the pins of 11,148 nets, whose wires the
-  global router's incremental end removes, so the detailed route had about a
-  seventh of the block to route (passes of 36.9, 33.6 and 17.0 minutes). In
-  run 017, with hold repaired before the route, it still had 8,899 changed
-  nets, mostly from its setup sizing and tie cells. In run 013 the
-  full reroute cost about 50 ps of setup (-8.7 ps before, -58.7 ps after).
+- The two-phase timing ECO (`flow/eco.tcl` with `flow/eco_structure.tcl`,
+  `flow/eco_hold.tcl` and `flow/eco_apply.tcl`) is off (`ECO=0`: its stage
+  measures the routed database and passes it on unchanged). It last ran with
+  `ECO=1` at commit fb6c20e (run 023). Its detailed route went over the whole
+  block at the pace of a full route, since its repairs changed the pins of
+  thousands of nets, and it stopped with DRT-1231 on nets that it had not
+  touched.
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
 - The routing stage's own timing report (`route_report.txt`) reads the
-  extraction back since run 011 (setup -41.9 ps, hold -58.0 ps there). In
-  run 008 it read the global-route estimate.
+  extraction of the routed block before the targeted ECO: setup +15.9 ps at
+  SS and hold -11.2 ps at FF in run 022.
 - The DRC deck ran on 101 of the die's 504 windows, as signoff draws them.
-- The idle and capture runs read the same standard-cell power (3.469 and
-  3.465 mW in run 017, 3.481 and 3.478 mW in run 015, 2.702 and 2.698 mW in run 013). The capture window (1,587.1 to 30,897.1 ns) holds 15
-  sample beats, 256 toggles on the sample port and 15 enables on each of
+- The idle and capture runs read nearly the same standard-cell power (3.503
+  and 3.500 mW in run 027). The capture window (1,587.1 to 30,897.1 ns) holds
+  15 sample beats, 256 toggles on the sample port and 15 enables on each of
   spectrum banks 0 and 1, against none in the idle window. Both runs are
   dominated by the clocks, and the capture unit's clock gate is open in both
-  while the block waits for a beat, so one beat in 2,000 cycles adds too little
-  to show. The fakeram Liberty charges every clock edge whatever `ce_in`
-  does (28.8 to 29.0 mW in every run), and `signoff` adds the requirements'
-  37.0 mW at full access in every workload. The bench prints each macro's
-  enable rate in the power window (`ACCESS` lines), and the power table
-  scales the requirements' figures by them: 0.000 mW idle, 0.004 mW in
-  capture and 7.959 mW in the workload (`doc/power_table.rst`).
+  while the block waits for a beat, so one beat in 2,000 cycles adds too
+  little to show. The fakeram Liberty charges every clock edge whatever
+  `ce_in` does, and `signoff` adds the requirements' 37.0 mW at full access
+  in every workload. The bench prints each macro's enable rate in the power
+  window (`ACCESS` lines), and the power table scales the requirements'
+  figures by them: 0.000 mW idle, 0.004 mW in capture and 7.959 mW in the
+  workload (`doc/power_table.rst`).
 - The GDS holds the fakeram macros as empty boxes, so the GDS picture
   (`runs/images/015_layout.png`) shows them only as areas under the straps;
   the README shows the unit picture instead.
-- The integration guide's figures (pins, insertion delays, IR, timing models),
-  its power table and the specification's placed instances by unit come from
-  run 027 (`flow/integration_tables.py` and `make power-table` on run 027's
-  build with `INTEGRATION_RUN="run 027 (commit 85d6e3c)"`). The release run is
-  to replace them.
+- The integration guide's figures (pins, insertion delays, IR, timing
+  models), its power table and the specification's placed instances by unit
+  come from run 027 (`flow/integration_tables.py` and `make power-table` on
+  run 027's build), whose database no single run built.
 - The targeted ECO (`flow/eco_fix.tcl`, `flow/eco_fix_hold.tcl`,
-  `flow/eco_fix_swap.tcl`) decides in one multi-corner session,
-  which read u_peak's late register 14 ps earlier at FF than sign-off's
-  one-corner session (322.1 against 336.1 ps) while reading SS alike, and
-  setup on that register's paths 6.5 ps lower; its port target and setup
-  floor are set from those readings of run 022's database, and why the
-  corners differ was not traced. Its detailed route goes over the whole block
-  at about 8 minutes a pass with 14 threads and 37 GB, and in runs 024 and
-  025 it stopped once with DRT-1231 at `u_peak/s3_magnitude[3][16]_reg/SE`, a
-  register that it had not touched; the second attempt, with that register's
-  nets' wires removed (the scan enable among them), routed clean in run 024
-  and stalled at 73 violations with twice the buffers in run 025; the second
-  hold round of run 026 routed clean without it. The tree's
-  non-default rules are off for that route and put back after it, so the
-  wires that it routes again meet the kit's spacing only.
-- The lock check was N/A in the clones of runs 017 to 025, which had no lock
-  beside them; CI runs it.
+  `flow/eco_fix_swap.tcl`) decides in one multi-corner session. On run 022's
+  database that session read u_peak's late register 14 ps earlier at FF than
+  `signoff`'s one-corner session (322.1 against 336.1 ps) while reading SS
+  alike, and setup on that register's paths 6.5 ps lower; the ECO's port
+  target and setup floor are set from those readings, and why the corners
+  differ was not traced. Its detailed route goes over the whole block, at
+  about 8 minutes a pass with 14 threads and 37 GB. Where it stops with
+  DRT-1231 at a pin that the ECO did not touch (in run 024 at
+  `u_peak/s3_magnitude[3][16]_reg/SE`), it removes the wires of that cell's
+  nets and routes again. The tree's non-default rules are off for that route
+  and put back after it, so the wires that it routes again meet the kit's
+  spacing only.
+- `signoff`'s lock check is not applicable in a run's clone, which has no
+  lock beside it; CI runs it.
 
 ## Using the repository
 
