@@ -13,23 +13,18 @@ document, and its function in the specification.
 Every figure here names the run that made it. Each table of figures names
 its run in its title, and ``make integration-tables`` writes these tables
 anew from a finished build folder (see `Updating the figures`_). A figure in a
-sentence comes from run 027 unless the sentence names another run.
+sentence comes from run 028 unless the sentence names another run.
 
-The block is not signed off. It is signed off when one ``make signoff`` from
-an empty build folder on one commit gives SIGNOFF PASS and the project's own
-checks pass, and no run has done that yet. Run 027 is the best so far:
-``signoff`` gave SIGNOFF PASS on it with no pending row, but its database was
-built in four runs on four commits. Its stages up to the route are those of
-run 022 (commit af17de9, from an empty build folder), and the three rounds of
-the targeted ECO on the routed block were made in runs 024, 026 and 027
-(commits 8e6dee7, 428b812 and 85d6e3c), each run taking the earlier stages
-from the build folder of the one before by their stamps.
+The block is signed off on run 028: ``make signoff NUM_THREADS=14`` from an
+empty build folder on commit 2970f18 built every stage to GDS, the targeted
+ECO's rounds included, and the views; ``signoff`` gave SIGNOFF PASS with no
+pending row, and the project's own checks passed.
 
 Outline and orientation
 -----------------------
 
 The block is a rectangle of 277.056 x 173.160 um (47,975.0 um2, 1.6:1), and
-its core area is 272.592 x 168.480 um (run 027). Its origin is the lower left
+its core area is 272.592 x 168.480 um (run 028). Its origin is the lower left
 corner, and in its own orientation (R0) north is +y. Eight of the ten macros
 stand in a row along the south edge, and the two macros of the code store sit
 in the logic of the north band, under the code pins.
@@ -58,7 +53,7 @@ DEF give every pin exactly.
 
 .. begin generated table: signal-pins (flow/integration_tables.py)
 
-.. list-table:: Signal pins, run 027 (commit 85d6e3c)
+.. list-table:: Signal pins, run 028 (commit 2970f18)
    :header-rows: 1
    :widths: 22 8 8 8 30 24
 
@@ -196,12 +191,12 @@ output, and each port has a buffer and a register next to its pin. Keep your
 drivers and loads within those.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, which
-are 1.9 um wide in run 027. On each layer the two nets alternate, and the
+are 1.9 um wide in run 028. On each layer the two nets alternate, and the
 table gives the number and centres of each net's straps.
 
 .. begin generated table: supply-pins (flow/integration_tables.py)
 
-.. list-table:: Supply pins, run 027 (commit 85d6e3c)
+.. list-table:: Supply pins, run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Pin
@@ -238,7 +233,7 @@ Routing over the block
 M7 is vertical, and its tracks are counted from the west edge in periods of
 150 (9.6 um). The first 50 tracks of every period are reserved for your
 front-end control and tracking buses, and the final partial period reserves
-its first third. In run 027 the block has 4,329 M7 tracks at a 0.064 um pitch
+its first third. In run 028 the block has 4,329 M7 tracks at a 0.064 um pitch
 from x = 0.016 um, and 1,443 of them (33.3%) are reserved, in the 29 bands of
 the table that cross the block from south to north. The block puts no metal
 of any kind in them: no wire, via, strap, pin or fill. Each band covers the
@@ -248,7 +243,7 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 
 .. begin generated table: m7-bands (flow/integration_tables.py)
 
-.. list-table:: Reserved M7 bands, run 027 (commit 85d6e3c)
+.. list-table:: Reserved M7 bands, run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Band
@@ -267,11 +262,11 @@ to half a wire width after its last, as ``flow/check_m7.py`` and
 .. end generated table: m7-bands
 
 The free 6.432 um between two bands hold the block's own M7 signal wires and,
-in run 027, one VDD and one VSS strap 0.544 um wide. Over the block, your
+in run 028, one VDD and one VSS strap 0.544 um wide. Over the block, your
 signal wiring uses the reserved M7 bands only.
 
 ``make m7-check`` found no metal on a reserved track, and no signal metal on M8
-or M9, on run 027's final database. ``flow/check_floorplan.py``, which reads
+or M9, on run 028's final database. ``flow/check_floorplan.py``, which reads
 every router patch at its own rectangle, found no M7 metal in the reserved
 bands of that database either.
 
@@ -322,13 +317,13 @@ nets at these places relative to the block.
      - VSS
 
 Full load is the sustained search as ``signoff`` signs it off, 95.8 mW at TT
-in run 027 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
+in run 028 (137 mA at 0.70 V). It counts each macro at its Liberty power plus
 the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
 (see `Power`_).
 
 .. begin generated table: ir-drop (flow/integration_tables.py)
 
-.. list-table:: Static drop at full load, run 027 (commit 85d6e3c)
+.. list-table:: Static drop at full load, run 028 (commit 2970f18)
    :header-rows: 1
    :widths: 24 14 14 20 16 12
 
@@ -340,20 +335,20 @@ the requirements' 4.0 mW a 256x128 and 2.5 mW a 256x64 at full access rate
      - Left to the levels above
    * - Under each pad (124 ``VDD`` and 128 ``VSS`` points)
      - 1.07% (7.5 mV)
-     - 1.20% (8.4 mV)
+     - 1.21% (8.4 mV)
      - ``signoff`` ir
      - 50% on ``VSS``
-     - 1.50%
+     - 1.49%
    * - One point a bump (7 ``VDD`` and 8 ``VSS`` points)
      - 2.03% (14.2 mV)
-     - 1.96% (13.7 mV)
+     - 1.97% (13.8 mV)
      - ``signoff`` ir on the configuration of ``flow/one_point_sources.py``
      - 85% on ``VDD``
      - 0.46%
 
 .. end generated table: ir-drop
 
-In run 027 both feeds give their worst ``VDD`` drop at the macro
+In run 028 both feeds give their worst ``VDD`` drop at the macro
 ``u_spectrum_0/u_macro`` (10.52, 44.064 um) and their worst ``VSS`` drop at a
 clock buffer of ``u_code_0`` (105.786, 170.640 um).
 
@@ -377,7 +372,7 @@ pin.
 
 .. begin generated table: insertion-delay (flow/integration_tables.py)
 
-.. list-table:: Insertion delay from the clock pin to the registers (ps), run 027 (commit 85d6e3c)
+.. list-table:: Insertion delay from the clock pin to the registers (ps), run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Clock
@@ -388,33 +383,33 @@ pin.
    * - ``clk``
      - 8,946
      - SS
-     - 441.0 / 504.6 / 621.5
-     - 317.2 / 620.3
+     - 447.7 / 508.4 / 632.6
+     - 339.2 / 638.6
    * - ``clk``
      - 8,946
      - TT
      - not reported
-     - 247.7 / 469.7
+     - 267.3 / 494.4
    * - ``clk``
      - 8,946
      - FF
-     - 223.1 / 257.6 / 338.9
-     - 209.3 / 388.0
+     - 227.0 / 260.5 / 353.5
+     - 227.3 / 415.1
    * - ``ring_clk``
      - 139
      - SS
-     - 487.6 / 495.4 / 523.7
-     - 448.5 / 569.3
+     - 493.0 / 500.5 / 529.1
+     - 453.7 / 574.5
    * - ``ring_clk``
      - 139
      - TT
      - not reported
-     - 335.2 / 397.9
+     - 339.0 / 402.1
    * - ``ring_clk``
      - 139
      - FF
-     - 254.4 / 258.6 / 273.6
-     - 269.0 / 306.5
+     - 257.5 / 261.6 / 276.7
+     - 272.3 / 310.2
 
 .. end generated table: insertion-delay
 
@@ -474,12 +469,12 @@ is typical only. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by
 case analysis. The assertion of ``rst_n`` is bounded to two core periods
 (the reason is in the specification, Clocks, resets and modes) and has no
 hold check. The port registers of ``clk`` must lie within 48.8 ps (5% of
-the period) of their mean. In run 027 all 181 do; the farthest,
-``u_peak/s1_carry[20]_reg``, lies 36.1 ps from the mean at SS, 42.1 ps at TT
-and 47.8 ps at FF. No clock pin sees more than 43.3 ps of slew at TT.
+the period) of their mean. In run 028 all 181 do; the farthest,
+``u_peak/s1_carry[20]_reg``, lies 34.9 ps from the mean at SS, 40.7 ps at TT
+and 46.3 ps at FF. No clock pin sees more than 47.4 ps of slew at TT.
 
-In run 027 setup and hold are met at every corner in both modes: setup with
-10.1 ps of slack at SS, hold with 9.8 ps at SS, 10.8 ps at TT and 1.6 ps at
+In run 028 setup and hold are met at every corner in both modes: setup with
+4.8 ps of slack at SS, hold with 12.3 ps at SS, 10.3 ps at TT and 2.2 ps at
 FF.
 
 Resets
@@ -497,14 +492,14 @@ and the order to follow at power-up.
   configured, the block is enabled again within five ring periods (100 ns)
   of the release. The block times ``rst_n`` with the 488 ps budget of the port
   table. The recovery checks of the core reset are met at every corner of
-  run 027. The tightest, 659.6 ps at SS, is at the ring's status request,
+  run 028. The tightest, 657.8 ps at SS, is at the ring's status request,
   which the synchronized reset clears asynchronously.
 - ``ring_rst_n`` resets the ring segment. Drive it from the ring master,
   synchronous to ``ring_clk`` within the 8 ns budget. The segment resets on
   the first edge at which it is low, drives ``ring_so`` low while it is low,
   and shifts on the first edge at which it is high again. It clears the
   ring's configuration request at once, and its removal check there is met
-  with 51.8 ps at FF in run 027. The core and a search in progress are not
+  with 50.5 ps at FF in run 028. The core and a search in progress are not
   disturbed.
 
 With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and drives the
@@ -526,7 +521,7 @@ every chain meet ``clk`` flip-flops.
 
 .. begin generated table: scan-chains (flow/integration_tables.py)
 
-.. list-table:: Scan chains, run 027 (commit 85d6e3c), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
+.. list-table:: Scan chains, run 028 (commit 2970f18), from ``scan_chains.txt`` of ``flow/scan_stitch.tcl``
    :header-rows: 1
 
    * - Chains
@@ -549,7 +544,7 @@ every chain meet ``clk`` flip-flops.
 
 A full load or unload takes as many shift cycles as the longest chain has
 flip-flops, at 10 ns a cycle. ``make shift-sim`` flushed all 16 chains on the
-routed netlist of run 027, without delays.
+routed netlist of run 028, without delays.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -617,7 +612,7 @@ each run.
 
 .. include:: power_table.rst
 
-In run 027 the standard cells meet the requirements' ratios of 12% in idle
+In run 028 the standard cells meet the requirements' ratios of 12% in idle
 and 18% in live capture, as the row of the standard cells against the
 sustained search shows and ``make power-ratios`` checks. The idle and capture
 runs read almost the same standard-cell power, and the capture run's own
@@ -638,7 +633,7 @@ up most of the block's power as signed off.
    * - Macro
      - Liberty model, any access rate
      - Requirements, full access
-     - Requirements, scaled by access rate in the sustained search, run 027
+     - Requirements, scaled by access rate in the sustained search, run 028
    * - fakeram_256x128 (8 instances)
      - 2.88 mW
      - 4.0 mW
@@ -649,7 +644,7 @@ up most of the block's power as signed off.
      - 2.5 mW
      - 0.17 mW (6.8%)
 
-In run 027 no macro is accessed in the power window of the idle run, and in
+In run 028 no macro is accessed in the power window of the idle run, and in
 live capture only ``u_spectrum_0`` and ``u_spectrum_1`` are, in 0.05% of
 cycles.
 
@@ -689,7 +684,7 @@ written in the ``func`` mode only.
    * - ``nantong_acq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - Extracted from the final database with the kit's one set of
-       extraction rules, with the hierarchy divider ``/``. In run 027 the
+       extraction rules, with the hierarchy divider ``/``. In run 028 the
        three files differ only in the date line of their header.
    * - ``nantong_acq.v``
      - netlist
@@ -726,7 +721,7 @@ and you cannot apply them at the top.
 of them failing on bad inputs (``tests/test_check_abstract.sh`` and
 ``tests/test_check_views.sh``).
 
-The views that this section describes are those of run 027. ``make signoff``
+The views that this section describes are those of run 028. ``make signoff``
 wrote them through its prerequisite ``make views``, which checks the abstract
 as it writes it (``abstract_check.log`` in the build folder). ``make signoff``
 then ran ``make abstract-check`` and ``make views-check`` among its own
@@ -746,7 +741,7 @@ only the M9 straps as pins.
 
 .. begin generated table: abstract-obstructions (flow/integration_tables.py)
 
-.. list-table:: Obstructions of the abstract, run 027 (commit 85d6e3c)
+.. list-table:: Obstructions of the abstract, run 028 (commit 2970f18)
    :header-rows: 1
    :widths: 25 75
 
@@ -771,10 +766,10 @@ outer track of a band is legal against it. The header comments of the LEF
 list the 29 bands of `Routing over the block`_, one a line
 (``# M7 reserved band LOW HIGH``).
 
-``make abstract-check`` passes on this abstract and run 027's final database.
+``make abstract-check`` passes on this abstract and run 028's final database.
 The bands that the abstract states are those of the database's M7 tracks, no
 M7 obstruction reaches into a band, M1 to M6 are obstructed over the whole
-outline, and all 4,715 M7 shapes of the database (wires, vias, router
+outline, and all 4,795 M7 shapes of the database (wires, vias, router
 patches, straps and their vias) lie under the M7 obstruction. The supply pins
 have shapes on M8 and M9, and no signal pin lies on M8, M9 or in a band.
 
@@ -782,7 +777,7 @@ The tool's own abstract, ``views_abstract_bloated.lef`` in the build folder,
 has one obstruction from x = 0 to 274.752 um over the full height on every
 layer from M1 to M9. It covers every reserved band and the supply straps, and
 leaves a strip 2.304 um wide along the east edge open on M1 to M6. The check
-fails it on 12 items in run 022, and ``tests/test_check_abstract.sh`` keeps it
+fails it on 12 items in run 028, and ``tests/test_check_abstract.sh`` keeps it
 as its case ``stock_bloat``. Do not use that abstract.
 
 Placing the block
@@ -818,7 +813,7 @@ at 0.
 
 .. begin generated table: input-timing (flow/integration_tables.py)
 
-.. list-table:: Setup and hold of the inputs in the timing models (ps), run 027 (commit 85d6e3c)
+.. list-table:: Setup and hold of the inputs in the timing models (ps), run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Inputs
@@ -828,45 +823,45 @@ at 0.
      - FF setup / hold
    * - ``smp_data``
      - ``clk``
-     - -253.4 / 323.8
-     - -206.0 / 253.0
-     - -176.7 / 216.0
+     - -265.5 / 329.8
+     - -212.9 / 255.4
+     - -179.4 / 215.2
    * - ``smp_valid``
      - ``clk``
-     - -205.9 / 312.2
-     - -167.5 / 242.2
-     - -144.8 / 206.7
+     - -239.4 / 317.8
+     - -189.7 / 246.0
+     - -159.9 / 205.6
    * - ``code_data``
      - ``clk``
-     - -278.6 / 354.2
-     - -216.9 / 266.5
-     - -178.6 / 221.2
+     - -267.0 / 343.7
+     - -212.6 / 263.7
+     - -176.5 / 218.8
    * - ``code_valid``
      - ``clk``
-     - -221.1 / 339.5
-     - -174.3 / 257.8
-     - -145.5 / 214.5
+     - -221.4 / 341.0
+     - -174.5 / 259.2
+     - -145.6 / 215.5
    * - ``res_ready``
      - ``clk``
-     - -187.9 / 335.8
-     - -147.8 / 255.9
-     - -121.9 / 212.7
+     - -189.0 / 322.8
+     - -148.5 / 247.8
+     - -122.7 / 207.0
    * - ``scan_in``
      - ``clk``
-     - -86.3 / 376.1
-     - -101.0 / 273.6
-     - -110.2 / 221.9
+     - -88.4 / 369.6
+     - -102.6 / 269.4
+     - -111.7 / 214.4
    * - ``ring_rst_n``, ``ring_si``, ``ring_upd``
      - ``ring_clk``
-     - -11.8 / 349.5
-     - -13.5 / 256.9
-     - -8.1 / 205.2
+     - -23.9 / 359.6
+     - -23.6 / 265.3
+     - -17.3 / 212.7
 
 .. end generated table: input-timing
 
 .. begin generated table: output-timing (flow/integration_tables.py)
 
-.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 027 (commit 85d6e3c)
+.. list-table:: Clock-to-output in the timing models at 10 fF (ps), run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Outputs
@@ -876,34 +871,34 @@ at 0.
      - FF
    * - ``smp_ready``
      - ``clk``
-     - 727.5
-     - 533.1
-     - 428.3
+     - 742.0
+     - 541.7
+     - 427.4
    * - ``code_ready``
      - ``clk``
-     - 736.9
-     - 541.6
-     - 430.3
+     - 725.0
+     - 535.3
+     - 428.1
    * - ``res_valid``
      - ``clk``
-     - 736.6
-     - 541.9
-     - 430.9
+     - 723.5
+     - 534.4
+     - 427.3
    * - ``res_data``
      - ``clk``
-     - 645.8
-     - 467.8
-     - 367.9
+     - 648.6
+     - 470.6
+     - 371.7
    * - ``scan_out``
      - ``clk``
-     - 777.0
-     - 566.4
-     - 446.4
+     - 779.5
+     - 569.8
+     - 450.3
    * - ``ring_so``
      - ``ring_clk``
-     - 700.6
-     - 515.7
-     - 408.6
+     - 693.1
+     - 509.3
+     - 402.7
 
 .. end generated table: output-timing
 
@@ -918,7 +913,7 @@ interpolation in the model's load tables and rounding.
 
 .. begin generated table: model-check (flow/integration_tables.py)
 
-.. list-table:: Timing models against flat timing, run 027 (commit 85d6e3c)
+.. list-table:: Timing models against flat timing, run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Corner
@@ -935,7 +930,7 @@ interpolation in the model's load tables and rounding.
      - PASS
    * - TT
      - 314
-     - 0.00 ps
+     - 0.01 ps
      - 0.00 ps
      - 0.82 ps
      - PASS
@@ -964,7 +959,7 @@ paths flat, or add that margin.
 
 .. begin generated table: early-outputs (flow/integration_tables.py)
 
-.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 027 (commit 85d6e3c)
+.. list-table:: How much earlier flat timing reaches an output than its arc (ps), run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Output
@@ -972,29 +967,29 @@ paths flat, or add that margin.
      - TT
      - FF
    * - ``smp_ready``
-     - 33.79
-     - 33.86
-     - 29.59
+     - 44.68
+     - 16.17
+     - 14.34
    * - ``code_ready``
-     - 44.10
-     - 31.70
-     - 27.31
+     - 26.39
+     - 19.48
+     - 18.87
    * - ``res_valid``
-     - 67.24
-     - 50.21
-     - 41.12
+     - 58.92
+     - 44.38
+     - 38.00
    * - ``res_data[54]``, the worst bit of ``res_data``
-     - 26.02
-     - 17.37
-     - 12.63
+     - 26.01
+     - 17.39
+     - 12.61
    * - ``scan_out[12]``, the worst bit of ``scan_out``
-     - 27.07
-     - 18.03
-     - 12.75
+     - 27.34
+     - 18.37
+     - 13.08
    * - ``ring_so``
-     - 16.59
-     - 11.34
-     - 7.95
+     - 16.56
+     - 11.33
+     - 7.90
 
 .. end generated table: early-outputs
 
@@ -1002,7 +997,7 @@ The functional SDC bounds ``rst_n`` with ``set_max_delay
 -ignore_clock_latency``, which a Liberty model cannot carry. The model holds
 the recovery check at the reset synchronizer instead. Since the change to a
 bound of two core periods after run 015, flat timing allows two core periods
-less the block's own delay. In run 027 the model's arc allows an earlier
+less the block's own delay. In run 028 the model's arc allows an earlier
 arrival than flat timing at every corner, as the table shows, so timing with
 the model is pessimistic for ``rst_n``. The arc still allows a later arrival
 than the 488 ps budget of the port table, so keep ``rst_n`` within that
@@ -1010,27 +1005,27 @@ budget with a constraint of your own.
 
 .. begin generated table: reset-arrival (flow/integration_tables.py)
 
-.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 027 (commit 85d6e3c)
+.. list-table:: Latest arrival of ``rst_n`` after the clock edge at the ``clk`` pin (ps), run 028 (commit 2970f18)
    :header-rows: 1
 
    * - Corner
      - Flat timing
      - Recovery arc of the model
    * - SS
-     - 1,897.86
-     - 1,407.55
+     - 1,896.57
+     - 1,413.52
    * - TT
-     - 1,909.91
-     - 1,299.84
+     - 1,908.93
+     - 1,304.43
    * - FF
-     - 1,915.78
-     - 1,235.69
+     - 1,915.15
+     - 1,239.61
 
 .. end generated table: reset-arrival
 
 ``fakeram_256x128`` and ``fakeram_256x64`` have one typical Liberty view,
 which is read at every corner. Each model's header marks every arc whose
-paths pass through a macro as a typical-only estimate. In run 022, at every
+paths pass through a macro as a typical-only estimate. In run 028, at every
 corner, none of the worst paths from the inputs and to the outputs passes
 through a macro, so the arcs of the tables above rest on the standard-cell
 views only.
@@ -1038,14 +1033,14 @@ views only.
 Layout
 ~~~~~~
 
-The GDS of run 027 holds the top cell ``nantong_acq`` and 140 cells in all,
+The GDS of run 028 holds the top cell ``nantong_acq`` and 141 cells in all,
 the two macro cells included, with a database unit of 0.00025 um. The kit has
 no layout for its fakeram macros, so the GDS names their two cells where it
 places them but holds no structure for either. Merge the layout of your SRAMs
 under exactly these cell names, with its origin at the lower left corner of
 the outline of the kit's LEF (``FOREIGN ... 0 0``).
 
-.. list-table:: Macro cells without layout in the GDS, run 027
+.. list-table:: Macro cells without layout in the GDS, run 028
    :header-rows: 1
    :widths: 22 18 12 48
 

@@ -554,9 +554,7 @@ area. The project's own check holds it at 52% +- 1%. The first floorplan was
 249.6 x 156.0 um, which the placed cells filled to 61.7%. The outline was then
 sized for 52% with the cell area expected after the clock tree and hold
 repair, and it is frozen at 277.056 x 173.160 um (1.6:1, 47,975.0 um2, 1,443
-M7 track triples wide). The tree's database fills it to 51.1% (run 004), the
-routed block of run 008 to 51.6% and the block of run 013 after its ECO to
-52.3%. The RTL is frozen at the RTL of commit c2c9067.
+M7 track triples wide). The signed-off block of run 028 fills it to 52.6%. The RTL is frozen at the RTL of commit c2c9067.
 
 The macros stand in one row along the south edge, flush with the core, west
 to east: S0 S1 S2 S3, crossbar, A0 A1, transform engine, B0 B1. Macro pins are
@@ -590,7 +588,8 @@ table, with taps, fill and decap left out as ``make block-report`` counts
 them. The table splits the instances by the top-level instance whose name
 they carry, beside the plan's split and the first synthesis at 4 lanes (run
 001, cells before placement). ``make integration-tables`` writes the last
-column from the final DEF of a build, and the release run will replace it.
+column from the final DEF of a build; it gives run 028, the run that signed
+the block off.
 
 .. begin generated table: placed-instances (flow/integration_tables.py)
 
@@ -601,7 +600,7 @@ column from the final DEF of a build, and the release run will replace it.
      - Instances
      - Plan
      - Run 001, 4 lanes
-     - Run 027 (commit 85d6e3c), 2 lanes
+     - Run 028 (commit 2970f18), 2 lanes
    * - Transform engine
      - ``u_fft``
      - 22,000
@@ -611,37 +610,37 @@ column from the final DEF of a build, and the release run will replace it.
      - ``u_crossbar``
      - 3,000
      - 4,524
-     - 3,843
+     - 3,834
    * - Lanes
      - ``g_lane[*].u_lane``
      - 6,000
      - 16,788
-     - 8,715
+     - 8,711
    * - Peak unit
      - ``u_peak``
      - 7,000
      - 17,306
-     - 18,098
+     - 18,074
    * - Capture and code loader
      - ``u_capture``, ``u_code_load``
      - 3,000
      - 962
-     - 487
+     - 518
    * - Sequencer, ring, clock gates, reset synchronizers
      - ``u_sequencer``, ``u_ring``, ``u_gate_*``, ``u_reset_sync*``
      - 2,000
      - 1,336
-     - 1,573
+     - 1,570
    * - Macro ports
      - ``u_spectrum_*``, ``u_work_*``, ``u_code_0``, ``u_code_1``
      - 7,000
      - 4,908
-     - 9,017
+     - 8,884
    * - Top level
      - no unit prefix
      - none
      - 1,872
-     - 10,170
+     - 9,987
    * - Macros
      - ``u_*/u_macro``
      - 10
@@ -651,17 +650,16 @@ column from the final DEF of a build, and the release run will replace it.
      -
      - about 50,000
      - 80,942
-     - 85,792
+     - 85,467
 
 .. end generated table: placed-instances
 
-Synthesis at 2 lanes gives 71,808 cells in runs 022 and 027. In run 022 most
-of the 13,564 standard cells that the back end added were the 8,937 hold
-buffers of the repairs after placement, after the clock tree and in the route
-stage, and its top level held 4,017 of them, beside the clock-tree, port and
-repair buffers, tie cells, scan lockup latches and the owner multiplexers.
-The targeted ECO of runs 024 and 026 adds 410 hold buffers beside their
-endpoints (330 and 80), which run 027 keeps.
+Synthesis at 2 lanes gives 71,808 cells in run 028, and the back end adds
+13,649 standard cells to them. The hold repairs after placement, after the
+clock tree and in the route stage inserted 8,389 hold buffers in that run,
+and the targeted ECO's two hold rounds 612 (490 and 122) beside their
+endpoints; beside these the back end adds the clock-tree, port and repair
+buffers, tie cells, scan lockup latches and the owner multiplexers.
 Run 001 gives the reasons for the excess of the transform engine, the lanes
 and the peak unit over the plan.
 

@@ -318,3 +318,13 @@ colours flat.
      - 0 (drc passes)
      - 11,345
      - ``027_hold_threshold_swap.rst``
+   * - 028
+     - 2970f18
+     - ``make signoff`` from an empty build folder on one commit, every stage and the targeted ECO's three rounds (490 and 122 hold buffers, 47 clock buffers to SLVT, no swap in the last round), with an empty ``signoff/pending``: SIGNOFF PASS, 27 checks pass, own checks pass; setup +4.8 ps at SS, hold +2.2 ps at FF, +12.3 at SS, +10.3 at TT; port skew 46.3 ps at FF. The release run: the block is signed off
+     - +4.8
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (drc passes)
+     - 11,325
+     - ``028_signoff_from_empty_build.rst``

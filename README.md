@@ -9,9 +9,9 @@ multiplies by the conjugate code spectrum, runs a 2,048-point inverse FFT and
 keeps the four strongest hits. It is one flat block, `nantong_acq`, in ASAP7 at
 1.024 GHz with ten fakeram macros.
 
-![Placement by unit of run 027](doc/layout.png)
+![Placement by unit of run 028](doc/layout.png)
 
-The picture is run 027's final database (277.056 x 173.160 um): the standard
+The picture is run 028's final database (277.056 x 173.160 um): the standard
 cells coloured by unit, the ten fakeram macros by name, and the reserved M7
 bands hatched, without the power grid (`flow/unit_image.py`, `make
 unit-image`, reduced to 64 colours). The logic fills the north half, and the
@@ -20,39 +20,34 @@ wrappers between them.
 
 ## Targets and results
 
-The block is not signed off. The requirements sign it off when one `make
-signoff` from an empty build folder on one commit, every stage and ECO
-included, gives SIGNOFF PASS and the project's own checks pass; no run has
-done that yet. The best result so far is run 027: `signoff` gave SIGNOFF PASS
-(`SIGNOFF PASS nantong_acq: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record`) and the own checks passed, with an empty
-`signoff/pending`, but its database was built in four runs on four commits.
-Its stages up to the route are those of run 022 (commit af17de9, from an
-empty build folder); the three rounds of the targeted ECO on the routed block
-were made in run 024 (commit 8e6dee7, `flow/eco_fix.tcl`), run 026 (commit
-428b812, `flow/eco_fix_hold.tcl`) and run 027 (commit 85d6e3c,
-`flow/eco_fix_swap.tcl`), each run taking the earlier stages from the build
-folder of the one before by their stamps. The table gives run 027's figures.
+The block is signed off on run 028: `make signoff NUM_THREADS=14
+SIGNOFF_FLAGS=--record` from an empty build folder on commit 2970f18 built
+every stage to GDS, the targeted ECO's three rounds included, and the views,
+and `signoff` gave `SIGNOFF PASS nantong_acq: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record` with an empty
+`signoff/pending`; the project's own checks (`make own-checks`) passed in the
+same run (`runs/028_signoff_from_empty_build.rst`). The commits after 2970f18
+change documents and run records only. The figures below are run 028's.
 
-| Target | Requirement | Measured (run 027, best so far) | Source | State |
+| Target | Requirement | Measured (run 028) | Source | State |
 |---|---|---|---|---|
-| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +10.1 ps, met at every corner | `signoff` slack | met |
-| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +9.8 ps at SS, +10.8 ps at TT, +1.6 ps at FF; recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
-| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: worst `u_peak/s1_carry[20]_reg`, 36.1 ps at SS, 42.1 at TT, 47.8 at FF (0 of 181 over); clock slew 43.3 ps at worst at TT, 0 of 9,085 pins over | `signoff` clocks | met |
+| Core clock | 976.5625 ps, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | WNS +4.8 ps, met at every corner | `signoff` slack | met |
+| Hold and recovery | met at every corner, fakeram's 50 ps input hold | func and shift: met at every corner, +12.3 ps at SS, +10.3 ps at TT, +2.2 ps at FF; recovery and removal met, the ring's asynchronous clears included | `signoff` slack | met |
+| Clock quality | slew at most 60 ps at TT; port registers within 48.8 ps of the mean | port skew: worst `u_peak/s1_carry[20]_reg`, 34.9 ps at SS, 40.7 at TT, 46.3 at FF (0 of 181 over); clock slew 47.4 ps at worst at TT, 0 of 9,085 pins over | `signoff` clocks | met |
 | Slew and port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit; every port buffered | `signoff` electrical | met |
 | Throughput | `hypothesis_cycles - 250 x (4 - lanes)` at most 3,900 | 3,764.3 cycles at 2 lanes, so 3,264.3 | `signoff` goals | met |
 | Lanes | 2 or 4, nearest 50,000 placed instances | 2 | runs 001 to 003 | decided |
-| Placed instances | about 50,000 | 85,792 (85,782 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
-| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.7% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
+| Placed instances | about 50,000 | 85,467 (85,457 cells and 10 macros; taps, fill and decap left out) | `make block-report` | over the estimate, see run 001 |
+| Outline | rectangular, 1.6:1, 52% utilization; `die_area_um2` at most 47,975.1 um2 | 277.056 x 173.160 um (47,975 um2), 52.6% | `signoff` goals, `make block-report`, `check_floorplan.py` | met |
 | Routing | signals M1 to M7, a third of M7 reserved, M8 and M9 power only | routing passes; `make m7-check` and `check_floorplan.py` find no metal on reserved M7 tracks, router patches included, and none on M8 and M9 | `signoff` routing, `make m7-check`, `check_floorplan.py` | met |
 | DRC, LVS | the kit's deck clean | drc, lvs and parasitics pass | `signoff` drc, lvs | met |
-| SLVT share | at most 28% of cells | 17.7% (15,198 of 85,782) | `make block-report` | met |
+| SLVT share | at most 28% of cells | 17.8% (15,204 of 85,457) | `make block-report` | met |
 | Gated flip-flops | at least 92% | 96.6% (8,774 of 9,081) | `make block-report` | met |
-| Static IR drop | at most 2.4% | 1.07% VDD, 1.20% VSS fed under each pad; one point a bump 2.03% VDD, 1.96% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
-| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells idle 3.503 mW, capture 3.500 mW, workload 29.811 mW (11.8% and 11.7%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
+| Static IR drop | at most 2.4% | 1.07% VDD, 1.21% VSS fed under each pad; one point a bump 2.03% VDD, 1.97% VSS | `signoff` ir; `signoff --only ir` on the configuration of `flow/one_point_sources.py`, read by `flow/ir_one_point.py` | met |
+| Idle and capture power | at most 12% and 18% of the workload's standard-cell power | standard cells idle 3.545 mW, capture 3.542 mW, workload 29.797 mW (11.9% and 11.9%); macros 65.8 to 66.0 mW in `signoff` (Liberty plus the requirements' 37.0 mW at full access) | `signoff --only power` per workload, `make power-ratios` | met |
 | Scan | 16 chains, every ICG's SE on `scan_en` | 16 of 16 chains flushed on the routed netlist (567 or 568 flops each; the six flops with an asynchronous clear are off the chains); `check_scan` passes on the final database | `make shift-sim`, `make check` | met |
-| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 027's final netlist, `scan_en` low | met on the final netlist |
-| Power-up | no configuration taken before a ring write, whichever reset is released first | `+test=power_up` passes in the bench and in gatesim; `make power-up-sim` passes 18 of 18 runs from all ones and random starts | `signoff` bench and gatesim, `make power-up-sim` | met |
+| Control outputs after reset | never unknown | known after reset, checked from cycle 3 to 4,512 | `make four-state` on run 028's final netlist, `scan_en` low | met on the final netlist |
+| Power-up | no configuration taken before a ring write, whichever reset is released first | `+test=power_up` passes in the bench and in gatesim; `make power-up-sim` passes 18 of 18 runs from all ones and random starts (CI) | `signoff` bench and gatesim, `make power-up-sim` | met |
 | Bench | reports equal the model | 16 of 16 items | `signoff` bench | met |
 | Logic | final netlist equals the synthesized one and the RTL | equiv (6 of 6), rtl (7 of 7) and gatesim (24 of 24) pass on the routed netlist | `signoff` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 2 of 2 items pass (90% and 95%); survivors 6, 22, 27 and 100 | `signoff` mutants | met |
@@ -61,8 +56,8 @@ folder of the one before by their stamps. The table gives run 027's figures.
 The exit criterion, peak reports of the final netlist equal to the reference
 model on the sustained search, is `signoff`'s gatesim item: it runs every
 bench run, `+test=workload` among them, on the final netlist of
-`final.odb` (routed, scan stitched, `scan_en` held low), and passed 24 of 24
-in run 027.
+`final.odb` (routed, scan stitched, `scan_en` held low) as well as on the
+synthesized netlist, and passed 24 of 24 in run 028.
 
 ## Status
 
@@ -72,23 +67,23 @@ model; the power-up order of the two resets (the ring's two request
 flip-flops clear asynchronously, and `+test=power_up` with `make
 power-up-sim` checks it); mutants and coverage, both in CI; constraints by
 mode; the flow from synthesis to GDS and the views, with the targeted ECO
-after the route; equivalence and the rtl check on the routed netlist of the
-current RTL; the hand-off views with the abstract's open M7 bands and their
-checks; the project's own scripts, each seen to fail on its bad inputs.
+after the route; sign-off of run 028 from an empty build folder (SIGNOFF
+PASS: setup and hold in both modes at every corner, clock slew, port skew,
+routing, DRC, LVS, parasitics, signal slew and IR) with the project's own
+checks; equivalence and the rtl check on the routed netlist of the current
+RTL; the hand-off views with the abstract's open M7 bands and their checks;
+the project's own scripts, each seen to fail on its bad inputs.
 
 RTL freeze is declared at the RTL of commit c2c9067. The changes since then,
 RC-1 to RC-4 in the design review and the asynchronous clears of the ring's
-two requests, are in the layout of run 027. The outline in use, 277.056 x
+two requests, are in the signed-off layout. The outline in use, 277.056 x
 173.160 um (47,975 um2, 1,443 M7 track triples wide), is the frozen one.
 
-Open:
-- Sign-off. No `make signoff` from an empty build folder on one commit has
-  given SIGNOFF PASS; run 027's pass is on a database built in four runs (see
-  above). `signoff/pending` is empty, as it was in run 027.
-- Thin margins in run 027: hold at FF is +1.6 ps, and the farthest port
-  register lies 47.8 ps from the mean at FF against 48.8 ps.
+Open: nothing in `signoff/pending`, which is empty. The margins are thin in
+places: hold at FF is +2.2 ps, setup at SS +4.8 ps, and the farthest port
+register lies 46.3 ps from the mean at FF against 48.8 ps.
 
-The figures in this file come from run 027 unless a row names another run.
+The figures in this file come from run 028 unless a row names another run.
 
 Known weaknesses, listed and not yet fixed:
 
@@ -121,11 +116,11 @@ Known weaknesses, listed and not yet fixed:
   after a ring reset.
 - The synthetic satellites delay the code but not the subcarrier, which a real
   BOC(1,1) signal would. The worst loss from that is about 0.7 dB.
-- The block has 85,792 placed instances in run 027 against the plan's
+- The block has 85,467 placed instances in run 028 against the plan's
   estimate of about 50,000 (run 001 gives the split by unit).
 - The clock tree is balanced on the placement estimate, and routed the
-  arrivals of `clk` at its 8,946 sinks spread over 180.5 ps at SS (441.0 to
-  621.5 ps) in run 027 (`final_clock_report.txt`). Trunk nets that run along
+  arrivals of `clk` at its 8,946 sinks spread over 184.9 ps at SS (447.7 to
+  632.6 ps) in run 028 (`final_clock_report.txt`). Trunk nets that run along
   the macro row, where the macros obstruct M1 to M4 and M6 is the only
   horizontal clock layer above them, are routed with detours. A capacity cut
   of 10% on M4 to M7 on the global routes, instead of 25%, improved setup and
@@ -161,11 +156,11 @@ Known weaknesses, listed and not yet fixed:
 - The shift simulation is zero-delay. Shift timing is left to `signoff` in
   mode `shift`.
 - The routing stage's own timing report (`route_report.txt`) reads the
-  extraction of the routed block before the targeted ECO: setup +15.9 ps at
-  SS and hold -11.2 ps at FF in run 022.
+  extraction of the routed block before the targeted ECO: setup +5.1 ps at
+  SS and hold -16.5 ps at FF in run 028.
 - The DRC deck ran on 101 of the die's 504 windows, as signoff draws them.
-- The idle and capture runs read nearly the same standard-cell power (3.503
-  and 3.500 mW in run 027). The capture window (1,587.1 to 30,897.1 ns) holds
+- The idle and capture runs read nearly the same standard-cell power (3.545
+  and 3.542 mW in run 028). The capture window (1,587.1 to 30,897.1 ns) holds
   15 sample beats, 256 toggles on the sample port and 15 enables on each of
   spectrum banks 0 and 1, against none in the idle window. Both runs are
   dominated by the clocks, and the capture unit's clock gate is open in both
@@ -181,21 +176,27 @@ Known weaknesses, listed and not yet fixed:
   the README shows the unit picture instead.
 - The integration guide's figures (pins, insertion delays, IR, timing
   models), its power table and the specification's placed instances by unit
-  come from run 027 (`flow/integration_tables.py` and `make power-table` on
-  run 027's build), whose database no single run built.
+  come from run 028 (`flow/integration_tables.py` and `make power-table` on
+  run 028's build).
 - The targeted ECO (`flow/eco_fix.tcl`, `flow/eco_fix_hold.tcl`,
   `flow/eco_fix_swap.tcl`) decides in one multi-corner session. On run 022's
   database that session read u_peak's late register 14 ps earlier at FF than
   `signoff`'s one-corner session (322.1 against 336.1 ps) while reading SS
   alike, and setup on that register's paths 6.5 ps lower; the ECO's port
   target and setup floor are set from those readings, and why the corners
-  differ was not traced. Its detailed route goes over the whole block, at
-  about 8 minutes a pass with 14 threads and 37 GB. Where it stops with
-  DRT-1231 at a pin that the ECO did not touch (in run 024 at
-  `u_peak/s3_magnitude[3][16]_reg/SE`), it removes the wires of that cell's
-  nets and routes again. The tree's non-default rules are off for that route
-  and put back after it, so the wires that it routes again meet the kit's
-  spacing only.
+  differ was not traced. In run 028 it left 67 registers that it counts as port
+  registers, `u_work_b_0`'s read registers among them, over 48.8 ps from the
+  mean after its swaps, where `signoff` found none of its 181 port registers
+  over; how the two sets of port registers differ was not compared. It can
+  speed a late register only by SLVT swaps of the buffers between the
+  register and the nearest cell that is not a buffer. Its detailed route goes
+  over the whole block, in about 14 minutes with 14 threads and 38 GB in run
+  028's first round. Where it stops with DRT-1231 at a pin that the ECO did not touch,
+  it removes the wires of that cell's nets and routes again (run 024; not
+  needed in run 028). The tree's non-default rules are off for that route and
+  put back after it, so the wires that it routes again meet the kit's spacing
+  only. In run 028 the last round (`flow/eco_fix_swap.tcl`) found no hold
+  path under 2 ps and swapped no cell.
 - `signoff`'s lock check is not applicable in a run's clone, which has no
   lock beside it; CI runs it.
 
@@ -218,8 +219,8 @@ project's sign-off: only its `SIGNOFF PASS` is signed off.
 | `make rc-compare` | The placement estimate against the extraction of `route.odb` (`RC_SOURCE=global_route` and `RC_DB=cts.odb`: against global routing), by wire length and for the 50 worst endpoints, split into launch clock, data and capture clock |
 | `CONGESTION_DB=... CONGESTION_IMAGE=... openroad -gui -no_splash flow/congestion_image.tcl` | The M2 map of a database routed globally with the flow's settings |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/nantong_acq.toml` with every check, beside it the power check for each of the workloads `idle`, `capture` and `workload` in a folder of its own, and then the project's own checks (`make own-checks`). `ECO=0` passes the routed database unchanged to the targeted ECO, and `ECO_FIX=0` passes that stage's input unchanged to the finish |
-| `make power-table POWER_TABLE_RUN="run 027 (commit 85d6e3c)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
-| `make integration-tables INTEGRATION_RUN="run 027 (commit 85d6e3c)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
+| `make power-table POWER_TABLE_RUN="run 028 (commit 2970f18)"` | The power table of the integration guide, `doc/power_table.rst`, from the three `signoff` power runs under `build/signoff/` |
+| `make integration-tables INTEGRATION_RUN="run 028 (commit 2970f18)"` | The figure tables of the integration guide and the specification's placed instances by unit, rewritten in place from a finished build (`INTEGRATION_BUILD`, default `build`), and the power table |
 | `make unit-image` | Draws `runs/nantong_acq_units.png` from `final.def`: the standard cells coloured by unit, the macros by name and the reserved M7 bands, without the power grid. The finish stage draws it too |
 | `make own-checks` | Floorplan and scan checks, clock report, block figures, M7 reservation, abstract and timing models, power ratios, scan shift simulation and four-state run on the final database, and each of them on bad inputs |
 | `python3 model/acq_model.py --case tests/cases/workload --report` | The reference model's report for a case |
