@@ -197,6 +197,15 @@ Known weaknesses, listed and not yet fixed:
   put back after it, so the wires that it routes again meet the kit's spacing
   only. In run 028 the last round (`flow/eco_fix_swap.tcl`) found no hold
   path under 2 ps and swapped no cell.
+- The layout is not shown to repeat exactly. With the same inputs as run
+  022, run 028's placement stage named and placed 16 buffers differently, and
+  every later stage went its own way; setup at SS came out 5.3 ps lower and
+  hold at FF 0.6 ps higher than in run 027, whose stages up to the route are
+  run 022's. The placement stage's stamp does not record `NUM_THREADS`, so
+  run 022's placement may have come from a build at another thread count;
+  whether the stage repeats at a fixed count was not tested. With margins of
+  a few picoseconds, another build from an empty folder may miss where run
+  028 passed.
 - `signoff`'s lock check is not applicable in a run's clone, which has no
   lock beside it; CI runs it.
 
